@@ -1,0 +1,260 @@
+==========================
+Noosa-EXP design review
+==========================
+
+The plan of Noosa-EXP was reviewed before design work against the Noosa-EXP
+statement of work, by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Each fault below was shown with
+a failing case, and the plan was fixed before the specification was written.
+The tests named are runs of the top-level testbench (``+test=NAME``) or
+checks of the project's own scripts and of sign-off. Run names are the planned
+ones.
+
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With one request queue per source served from its head, uniform
+       traffic reached about 0.62 of a packet per two cycles per slice, below
+       the 0.67 that line rate needs. When one partner withholds transmit
+       credits and its egress fills, a request to that output at a queue head
+       blocks the source's requests to idle outputs.
+     - serious
+     - Pending requests are counted per source and destination, each output
+       picks round robin among sources that pass the reservation check, each
+       source accepts one output, and the grant names the destination.
+     - ``uniform`` (throughput per slice), ``withhold`` (other outputs keep
+       full rate)
+   * - R2
+     - The link handshake outputs were gated by a register on ``core_clk``.
+       Before lock, or after ``CLK_OUT`` stops on loss of lock, the register
+       keeps its old value and a port can show ready while its logic is in
+       reset.
+     - serious
+     - ``port_en``, taken from the core reset synchronizer's asynchronously
+       asserted output, gates ``up``, ``rx_credit`` and ``tx_valid`` with one
+       AND gate each.
+     - ``lockloss``, ``resets`` (outputs low with the PLL model unlocked and
+       after lock loss), four-state reset simulation
+   * - R3
+     - A soft reset or loss of lock clears the egress credit count while the
+       partner keeps running. An idle link whose partner holds no packet
+       never gets its credits back, and the partner keeps stale receive
+       credits.
+     - serious
+     - ``link<n>_up`` and ``link<n>_partner_up`` with stated credit clearing
+       on both sides, and a core reset closes every connection.
+     - ``resets``, ``lockloss`` (reopened connections reach full rate, partner
+       model checks its credit bounds, access in the first cycle after reset)
+   * - R4
+     - ``LOCK`` and the soft reset request asserted the core reset
+       synchronizer while the reference-domain registers shifted scan data,
+       so registers were cleared in mid-chain, and a low ``LOCK`` held the
+       core in reset.
+     - serious
+     - In ``test_mode`` the synchronizers take ``rst_n`` alone and the PLL
+       inputs are held at fixed values.
+     - scan shift simulation through all 18 chains with ``LOCK`` low and
+       toggling
+   * - R5
+     - Receive credits named a tag and could not be given back, so closing a
+       tag either leaked its lent buffers (the pool gone after about 90
+       closes) or allowed an overrun when the tag was reused. A dropped
+       packet's credit was lost.
+     - serious
+     - The partner closes a tag with an EOC packet that gives up its unspent
+       credits, the tag's buffers are freed when the EOC leaves, and a packet
+       dropped on an open tag returns its credit.
+     - ``churn`` (hundreds of opens and closes under traffic, ``FREE`` back
+       at 512), ``badpkt``
+   * - R6
+     - With no slice M6 in the band nearest the spine, one SRAM per column was
+       fed only down M5 from 44 um away. A 256x64 bank at 2.0 mW dropped
+       about 77 mV (11%), against the slice's 1.0%.
+     - serious
+     - The slice's M6 straps continue through the band, which carries no
+       slice M6 signal wire and is widened to 40% of the slice height so that
+       a third of the M6 tracks stay free.
+     - slice sign-off ``ir`` check, the project's count of free M6 tracks in
+       the band
+   * - R7
+     - The payload banks hold 64 bits and the link entry 32, so the 16 control
+       bits of a packet could not all be stored.
+     - moderate
+     - The control bytes are fixed as kind, length and 10-bit tag, which the
+       link entry holds, and the ingress drops other forms.
+     - ``workload`` (transmitted control bytes against received ones, every
+       kind and length), ``badpkt``
+   * - R8
+     - Four requests issued back to back for one idle output waited 5 and 6
+       cycles for the third and fourth grant, since a source is granted only
+       every second cycle.
+     - moderate
+     - The scheduler issues at most one request every two cycles.
+     - testbench assertion of request to grant at most 4 cycles, in every run
+       without contention
+   * - R9
+     - The link ports were timed on ``core_clk`` with 445 ps budgets, but the
+       link layers got no clock from the core.
+     - moderate
+     - ``link<n>_clk`` forwards ``core_clk`` from each slice's tree at its
+       outer edge, and its phase against the mean register arrival is
+       reported to the chip team.
+     - flat timing run, phase of every ``link<n>_clk``
+   * - R10
+     - The slot round trip was counted as 10 cycles where it is about 13, the
+       clock trunk estimate was low, and the clock multiplexers had no room
+       beside the PLL.
+     - minor
+     - Figures corrected. 7 slots are needed of the 9 that one source can
+       use, insertion delay is about 510 ps with derate against 595 ps, and
+       the multiplexers stand in the spine east of the halo.
+     - ``hotspot`` (one source streaming to one output at full rate),
+       insertion delay from the project's clock script
+
+Cases that were worked and held: the 512-buffer split at 32 connections, the
+reset order between top and slices, pin counts on every edge, M6 tracks for
+the buses, the one-cycle allocator decision, the SRAM read path with its 10%
+derate, the crossbar bus from the farthest source, the 445 ps link budgets
+and both latency limits. The bank-pair rule for reads and writes held for
+bandwidth, and its choice of buffer was later found at fault (case S4).
+
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The link partner resets alone. The receive credits that the slice had
+       issued to it are lost with its state, the slice still counts them as
+       issued and issues no more, and the link hangs.
+     - serious
+     - While ``partner_up`` is low the queue manager cancels every issued
+       credit by a sweep of one entry per cycle, and issues fresh credits
+       after ``partner_up`` rises.
+     - ``resets`` (partner reset alone in mid-traffic), ``review``
+   * - S2
+     - Only one end of a link resets in the middle of a packet. The other end
+       keeps its word count, so every later packet is framed one word off.
+     - serious
+     - Both ends clear their word counts while ``up`` or ``partner_up`` is
+       low, and the egress resends whole any packet whose word 1 was not
+       sent.
+     - ``resets``, ``review`` (partner reset between word 0 and word 1, in
+       each direction)
+   * - S3
+     - A soft reset cuts ``up``, ``rx_credit`` and ``tx_valid`` at an
+       asynchronous instant while the partner is still running, so the
+       partner can sample a shortened pulse or half a packet.
+     - serious
+     - The soft reset first drops ``port_en`` synchronously through the
+       ``link_quiesce`` register, and sends the reset request 4 core cycles
+       later.
+     - ``resets`` (soft reset in mid-traffic, partner model checks every
+       handshake), ``review``
+   * - S4
+     - A write that meets a read on the same bank pair was moved to a new
+       buffer in the other pair, but the queue's last link entry already
+       points to its tail buffer, so the packet is lost and the list is
+       broken.
+     - serious
+     - The access schedule always writes the queue's tail buffer, both words
+       and the link entry in one cycle, at most one cycle late when a read of
+       the same pair takes that cycle.
+     - ``uniform``, ``hotspot`` (reads and writes on one pair), ``review``
+   * - S5
+     - A credit issued on tag T crosses the EOC that closes T. The partner
+       keeps it and spends it after T is opened again, before the new
+       connection has reserved buffers for it.
+     - serious
+     - After an EOC on T the partner discards credits for T until the OK
+       response to a new open of T, and a connection moves from OPENING to
+       OPEN, and issues credits, only once that response has been sent.
+     - ``churn``, ``review``
+
+
+Protocol models
+===============
+
+The findings of the protocol models, and the counterexamples that became
+tests, are given in Protocol models.
+
+
+Points open in the specification
+================================
+
+These points were found by reasoning while the specification was written.
+None has a fix yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Test or run
+   * - P1
+     - The partner sends a configuration packet with kind 1. It is dropped as
+       malformed, no response is sent, and the configuration credit, which is
+       reissued only after a response, is gone until ``partner_up`` falls and
+       rises again.
+     - moderate
+     - Issue the configuration credit again when a configuration packet is
+       dropped.
+     - ``badpkt``
+   * - P2
+     - With ``CONNECTIONS`` = 32 and ``HELD_MAX`` = 24, 20 connections hold 24
+       packets each toward a blocked output (500 buffers promised). Twelve
+       further opens each need a tail buffer and a reserved buffer, and the
+       free list runs empty before the last of them. At the default of 16
+       entries the promises stay below 16 x 25 = 400 and the case cannot
+       arise.
+     - minor
+     - Refuse an open while U < 2, or keep ``CONNECTIONS`` x (1 +
+       ``HELD_MAX``) at or below 512.
+     - ``churn`` at the chosen ``CONNECTIONS``
+   * - P3
+     - A ``CONN`` write with [15] = 0, or to an address from ``CONNECTIONS``
+       to 0x1F, changes nothing, but the value it leaves in ``STATUS[0]``,
+       and so the response status, is not fixed. A read of ``SOFT_RESET`` is
+       not fixed either.
+     - minor
+     - Leave ``STATUS[0]`` at 0 (status OK) for both writes, and read
+       ``SOFT_RESET`` as 0.
+     - ``config``
+   * - P4
+     - After a soft reset or a loss of lock, ``PLL_CTRL`` can read 0x0009
+       while the reference-domain registers still hold the value written
+       before.
+     - minor
+     - Read ``PLL_CTRL`` back from the reference-domain registers through a
+       synchronizer.
+     - ``config`` after ``resets``
+   * - P5
+     - The number of transmit credits that a partner returns after ``up``
+       rises has no stated bound, so the width of the slice's transmit credit
+       counter is not fixed.
+     - minor
+     - State the bound with the counter width.
+     - ``withhold``

@@ -1,0 +1,798 @@
+==================================
+Noosa-EXP ports and registers
+==================================
+
+Noosa-EXP is seen from outside through eight link interfaces, one per slice,
+a reference clock and reset, and the scan pins. Configuration travels in band
+on the links as packets on tag 0x3FF. Inside the core, each slice meets the
+top at its spine edge through the crossbar, allocator and configuration
+interfaces. The design behind these ports is given in Noosa-EXP
+specification.
+
+Every link and spine signal is sampled and driven on the rising edge of
+``core_clk``. "At edge k" means that the register loads at that edge, and a
+signal "high during [k, k+1)" is driven by a register that loaded at edge k.
+
+
+Top ports
+=========
+
+In the names below ``n`` is 0 to 7. Slice n's link ports are on its outer
+edge. The north row holds slices 0 to 3 from west to east, and the south row
+slices 4 to 7.
+
+.. list-table:: Link ports, for each n
+   :header-rows: 1
+   :widths: 30 8 8 16 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``link<n>_rx_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a receive word is present
+   * - ``link<n>_rx_data``
+     - in
+     - 64
+     - ``core_clk``
+     - receive word data
+   * - ``link<n>_rx_ctrl``
+     - in
+     - 8
+     - ``core_clk``
+     - receive word control byte
+   * - ``link<n>_rx_credit``
+     - out
+     - 1
+     - ``core_clk``
+     - one receive credit for tag ``link<n>_rx_credit_tag`` in this cycle
+   * - ``link<n>_rx_credit_tag``
+     - out
+     - 10
+     - ``core_clk``
+     - tag of the credit
+   * - ``link<n>_tx_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a transmit word is present
+   * - ``link<n>_tx_data``
+     - out
+     - 64
+     - ``core_clk``
+     - transmit word data
+   * - ``link<n>_tx_ctrl``
+     - out
+     - 8
+     - ``core_clk``
+     - transmit word control byte
+   * - ``link<n>_tx_credit``
+     - in
+     - 1
+     - ``core_clk``
+     - one transmit credit (one packet) from the partner
+   * - ``link<n>_up``
+     - out
+     - 1
+     - ``core_clk``
+     - slice n's link logic is out of reset
+   * - ``link<n>_partner_up``
+     - in
+     - 1
+     - ``core_clk``
+     - the link partner is out of reset
+   * - ``link<n>_clk``
+     - out
+     - 1
+     - none
+     - ``core_clk`` forwarded from slice n's tree at its outer edge
+
+.. list-table:: Clock, reset and test ports (west edge)
+   :header-rows: 1
+   :widths: 30 8 8 16 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ref_clk``
+     - in
+     - 1
+     - none
+     - 100 MHz reference clock for the PLL and the reference domain
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - reset, active low, asserted asynchronously
+   * - ``scan_clk``
+     - in
+     - 1
+     - none
+     - 100 MHz shift clock, used in mode ``shift`` only
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` and holds the PLL inputs fixed
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 selects the scan path of every scanned flop
+   * - ``scan_in``
+     - in
+     - 18
+     - ``scan_clk``
+     - chain inputs, bits 2n and 2n+1 for slice n, 16 and 17 for the top
+   * - ``scan_out``
+     - out
+     - 18
+     - ``scan_clk``
+     - chain outputs, numbered as ``scan_in``
+
+The RTL has no supply ports. ``VDD`` and ``VSS`` come from bumps over the
+core, and ``VDDPLL`` enters on the west edge (Noosa-EXP integration notes,
+Supplies).
+
+
+Slice ports
+===========
+
+The slice's link ports carry the top's names without the ``link<n>_`` prefix
+and connect straight to them. Every port is on ``clk`` (``core_clk``) unless
+stated.
+
+.. list-table:: Outer edge
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rx_valid``
+     - in
+     - 1
+     - a receive word is present
+   * - ``rx_data``
+     - in
+     - 64
+     - receive word data
+   * - ``rx_ctrl``
+     - in
+     - 8
+     - receive word control byte
+   * - ``rx_credit``
+     - out
+     - 1
+     - one receive credit, ``port_en`` AND a register
+   * - ``rx_credit_tag``
+     - out
+     - 10
+     - tag of the credit
+   * - ``tx_valid``
+     - out
+     - 1
+     - a transmit word is present, ``port_en`` AND a register
+   * - ``tx_data``
+     - out
+     - 64
+     - transmit word data
+   * - ``tx_ctrl``
+     - out
+     - 8
+     - transmit word control byte
+   * - ``tx_credit``
+     - in
+     - 1
+     - one transmit credit from the partner
+   * - ``up``
+     - out
+     - 1
+     - link logic out of reset, ``port_en`` AND a register
+   * - ``partner_up``
+     - in
+     - 1
+     - the partner is out of reset
+   * - ``link_clk``
+     - out
+     - 1
+     - forwarded ``clk``
+
+.. list-table:: Spine edge
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``xo_valid``
+     - out
+     - 1
+     - crossbar output word valid
+   * - ``xo_data``
+     - out
+     - 72
+     - crossbar output word, {control, data}
+   * - ``xi_valid``
+     - in
+     - 1
+     - crossbar input word valid
+   * - ``xi_data``
+     - in
+     - 72
+     - crossbar input word, {control, data}
+   * - ``xi_src``
+     - in
+     - 3
+     - source slice of the input word
+   * - ``req_valid``
+     - out
+     - 1
+     - one allocator request
+   * - ``req_dest``
+     - out
+     - 3
+     - destination of the request
+   * - ``gnt_valid``
+     - in
+     - 1
+     - one grant
+   * - ``gnt_dest``
+     - in
+     - 3
+     - destination of the grant
+   * - ``crd_valid``
+     - out
+     - 1
+     - one egress slot freed
+   * - ``crd_src``
+     - out
+     - 3
+     - source whose packet left that slot
+   * - ``avail``
+     - in
+     - 8
+     - ``avail[d]`` is 1 when output d has a slot for this slice
+   * - ``cfg_up_valid``
+     - out
+     - 1
+     - configuration request pending
+   * - ``cfg_up_data``
+     - out
+     - 32
+     - configuration request word
+   * - ``cfg_up_ack``
+     - in
+     - 1
+     - request taken, one-cycle pulse
+   * - ``cfg_sel``
+     - in
+     - 1
+     - register access to this slice
+   * - ``cfg_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 8
+     - register address, shared by every slice
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - write data, shared by every slice
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - read data, registered
+   * - ``cfg_rsp_valid``
+     - in
+     - 1
+     - response for this slice's link, one-cycle pulse
+   * - ``cfg_rsp_data``
+     - in
+     - 32
+     - response word, shared by every slice
+
+.. list-table:: Clock, reset and test
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - registered synchronous reset, active low
+   * - ``port_en``
+     - in
+     - 1
+     - asynchronous link gate, low while the core is in reset or quiesced
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_in``
+     - in
+     - 2
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - chain outputs, tied low in the RTL and stitched by synthesis
+   * - ``slice_id``
+     - in
+     - 3
+     - slice number, tied at the top
+
+The only logic between ``up``, ``rx_credit`` or ``tx_valid`` and its register
+is one AND gate with ``port_en``. Each of these registers is cleared by
+``rst_n``, and the register behind ``up`` loads 1 at every edge at which
+``rst_n`` is sampled high.
+
+
+Packets
+=======
+
+A packet is two words, word 0 then word 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Bits
+   * - word 0 control
+     - [7:6] kind (0 data, 1 end of connection (EOC), 2 and 3 malformed),
+       [5:2] length (valid bytes minus one, 0 to 15), [1:0] tag[9:8]
+   * - word 1 control
+     - [7:0] tag[7:0]
+   * - crossbar word
+     - [71:64] control byte, [63:0] data
+
+A packet leaves on the destination's transmit link with the control bytes and
+data with which it arrived. An EOC packet is forwarded like data.
+
+
+Link protocol
+=============
+
+Receive direction
+-----------------
+
+The partner drives ``rx_valid``, ``rx_data`` and ``rx_ctrl``. The two words of
+a packet may come in consecutive or in separate cycles. The ingress frames by
+count, so the first word accepted after its count is cleared is word 0.
+
+The partner may send a packet on a tag only while it holds a credit for that
+tag, and each packet uses one credit. The slice issues credits as one-cycle
+pulses of ``rx_credit`` with ``rx_credit_tag``, at most one per cycle. The
+slice does not check that a packet had a credit, and a partner that sends
+without one breaks the protocol.
+
+When word 1 of a packet has been accepted, the ingress handles the packet as
+follows, in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Packet
+     - Outcome
+   * - kind 2 or 3, or tag 0x3FF with kind other than 0
+     - dropped, ``BAD`` incremented; if the tag is OPEN, its credit is
+       issued again
+   * - tag 0x3FF, kind 0
+     - taken as a configuration request
+   * - tag of an OPEN connection, kind 0 or 1
+     - queued for the connection's destination
+   * - any other tag (CLOSED, OPENING or CLOSING, or not in the table)
+     - dropped, ``UNKNOWN`` incremented
+
+Every packet counted here also increments ``RX``. An EOC on an OPEN
+connection is queued, sets the connection to CLOSING and cancels its unspent
+credits. Packets on its tag after the EOC are dropped as unknown.
+
+Credits are issued only while ``up`` and ``partner_up`` are high. The
+configuration credit (tag 0x3FF) has priority. It is issued once after
+``partner_up`` rises and again each time this slice has sent word 1 of a
+configuration response, so each link has at most one configuration packet in
+flight. Connection credits are issued for OPEN connections by the rules in
+Noosa-EXP specification, Connections, credits and lending.
+
+Transmit direction
+------------------
+
+The slice sends a packet as two words in consecutive cycles with ``tx_valid``
+high, and only while it holds a transmit credit. Each ``tx_credit`` pulse adds
+one credit, and each packet uses one. Packets are sent in the order in which
+they entered the egress buffer. A pending configuration response is sent
+ahead of buffered packets.
+
+Status and reset rules
+----------------------
+
+``up`` low means that the slice's link logic is in reset. While ``up`` is low
+the partner clears its credit state for both directions. After ``up`` rises
+the partner returns its full transmit credit count as ``tx_credit`` pulses and
+waits for receive credits.
+
+While ``partner_up`` is low (or ``rst_n`` is low):
+
+* the ingress ignores ``rx_valid`` and clears its word count, so a partial
+  packet is discarded,
+* the queue manager cancels every receive credit it has issued, and issues no
+  credit until its cancellation sweep is done and ``partner_up`` is high
+  again,
+* the egress holds ``tx_valid`` low and clears its credit count and its word
+  count, and a packet whose word 1 was not sent is sent again whole later,
+* queued packets, egress packets and open connections survive.
+
+The partner in turn discards a partial packet when ``up`` falls. After it
+sends an EOC on tag T, the partner discards every credit for T until it
+receives the OK response to a new open of T.
+
+After a core reset ``port_en`` rises at edge E, ``rst_n`` rises one cycle
+later, and ``up`` rises at the first edge at which the slice samples ``rst_n``
+high. From that edge on the slice counts ``tx_credit`` pulses, and accepts
+receive words once ``partner_up`` is high. The first receive credit is the
+configuration credit.
+
+
+Spine interfaces
+================
+
+Allocator and crossbar
+----------------------
+
+The scheduler raises ``req_valid`` for one cycle with ``req_dest``, never in
+two consecutive cycles, and only for a destination d with ``avail[d]`` = 1 and
+fewer than 3 of its own requests outstanding. The allocator grants outputs
+with ``gnt_valid`` and ``gnt_dest`` for one cycle. A source or an output is
+never granted in two consecutive cycles. The table below gives the timing
+of one packet without contention.
+
+.. list-table:: Request, grant and read
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register loaded
+   * - R
+     - source slice ``req_valid``, ``req_dest``
+   * - R+1
+     - allocator input, ``pending[s][d]`` incremented (at most 3)
+   * - G = R+2
+     - allocator grant, ``gnt_valid``, ``gnt_dest`` high during [G, G+1),
+       ``occ[d][s]`` incremented
+   * - G+1
+     - source slice grant register, FIFO of ``gnt_dest`` popped
+   * - G+2
+     - SRAM address of the head buffer (cycle 0 of the read)
+   * - G+3
+     - read register
+   * - G+4
+     - output register, word 0, ``xo_valid`` high during [G+4, G+6)
+   * - G+5
+     - output register, word 1; destination multiplexer, word 0
+   * - G+6
+     - destination multiplexer, word 1; destination input register, word 0
+   * - G+7
+     - destination input register, word 1; egress buffer, word 0
+   * - G+8
+     - egress buffer, word 1
+
+The allocator holds the select of destination d's multiplexer, with a valid
+bit, during [G+4, G+6). ``xi_valid``, ``xi_data`` and ``xi_src`` of slice d
+are the multiplexer register, high during [G+5, G+7). ``xo_valid`` is high
+only for granted packets.
+
+Request to slice grant register is 3 cycles (limit 4), and payload read to
+egress buffer is 5 cycles (limit 7).
+
+``avail[d]`` to source s is a register, 1 when ``occ[d][s]`` = 0 or
+``shared_used[d]`` < 8, counting grants already made. When the egress has sent
+word 1 of a packet it raises ``crd_valid`` with ``crd_src`` for one cycle.
+The allocator registers the credit and then decrements ``occ[d][src]``.
+
+Configuration access
+--------------------
+
+The slice holds ``cfg_up_valid`` high with ``cfg_up_data`` until
+``cfg_up_ack`` pulses. The configuration unit serves one request at a time,
+round robin over the slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register loaded
+   * - C
+     - configuration unit ``cfg_sel``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``,
+       high during [C, C+1)
+   * - C+1
+     - the slice writes its register, or loads ``cfg_rdata`` for a read
+   * - C+2
+     - configuration unit samples ``cfg_rdata``
+
+After a connection write (target 0 to 7, address below 0x20) the
+configuration unit reads
+the target's ``STATUS`` in the same way to set the response status. It then
+pulses ``cfg_rsp_valid`` for one cycle with ``cfg_rsp_data`` to the
+originating slice, which holds one response and sends it as a packet.
+
+
+Configuration
+=============
+
+Request and response words
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Bits
+     - Request word
+     - Response word
+   * - [31:30]
+     - op: 1 write, 2 read, 0 and 3 invalid
+     - op of the request
+   * - [29:28]
+     - zero
+     - status: 0 OK, 1 refused, 2 bad request
+   * - [27:24]
+     - target: 0 to 7 slice, 8 top
+     - target of the request
+   * - [23:16]
+     - register address
+     - address of the request
+   * - [15:0]
+     - write data
+     - read data for a read, written data for a write
+
+A request with op 0 or 3, or a target above 8, gets status 2, and its
+response [15:0] is not checked. A connection write (target 0 to 7, address
+below 0x20) whose target is not the originating slice gets status 1 and
+changes nothing. The rule does not apply to the top's registers, whose
+addresses are also below 0x20.
+
+Configuration packets
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Field
+     - Request packet (partner to slice)
+     - Response packet (slice to partner)
+   * - word 0 control
+     - kind 0, any length, tag[9:8] = 3
+     - 0x1F (kind 0, length 7, tag[9:8] = 3)
+   * - word 0 data
+     - [31:0] request word, [63:32] ignored
+     - {32'b0, response word}
+   * - word 1 control
+     - 0xFF
+     - 0xFF
+   * - word 1 data
+     - ignored
+     - 0
+
+A response uses one transmit credit. A write to the top's ``SOFT_RESET`` has
+no response.
+
+Slice registers
+---------------
+
+Registers are 16 bits. Counters wrap at 16 bits, and a write of any value to a
+counter clears it. An unmapped address reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 10 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00 + i
+     - ``CONN[i]``
+     - R/W
+     - 0
+     - write: [15] open, [12:10] destination, [9:0] tag. Read: [15] OPENING
+       or OPEN, [14] CLOSING, [12:10] destination, [9:0] tag. Mapped for
+       i < ``CONNECTIONS``. Read [12:0] is checked only while [15] or [14]
+       is set.
+   * - 0x20
+     - ``BAD``
+     - R/clear
+     - 0
+     - malformed packets dropped
+   * - 0x21
+     - ``UNKNOWN``
+     - R/clear
+     - 0
+     - packets dropped on a tag that is not OPEN
+   * - 0x22
+     - ``RX``
+     - R/clear
+     - 0
+     - complete packets received on the link
+   * - 0x23
+     - ``TX``
+     - R/clear
+     - 0
+     - packets sent on the link, responses included
+   * - 0x24
+     - ``FREE``
+     - R
+     - 512
+     - [9:0] free packet buffers, [15:10] zero
+   * - 0x25
+     - ``STATUS``
+     - R
+     - 0
+     - [0] last connection write refused, [6:4] ``slice_id``, other bits zero
+
+A write with [15] = 1 to ``CONN[i]`` opens entry i (state OPENING) with the
+given tag and destination, and clears ``STATUS[0]``. The write is refused, and
+sets ``STATUS[0]``, when entry i is not CLOSED, when the tag is 0x3FF, or when
+another entry that is not CLOSED uses the tag. A write with [15] = 0 is
+ignored, since only an EOC closes a connection. The entry becomes OPEN when
+this slice's egress has sent word 1 of the response to the open, and it
+receives credits only from then on.
+
+Top registers (target 8)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``PLL_CTRL``
+     - R/W
+     - 0x0009
+     - [5:0] ``DIV``, [9:6] ``TRIM``, [10] ``BYPASS``. A write starts the
+       handshake to the reference domain.
+   * - 0x01
+     - ``SOFT_RESET``
+     - W
+     - none
+     - a write of any value starts a soft reset, with no response
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 0
+     - [0] ``LOCK`` synchronized into ``core_clk``, [1] ``PLL_CTRL``
+       handshake busy
+   * - 0x03
+     - ``SCRATCH``
+     - R/W
+     - 0
+     - any value
+
+A change of ``DIV`` makes the PLL lose lock, which resets the core (see
+Reset of each domain alone). In mode ``shift`` the PLL inputs are held at
+``BYPASS`` = 1, ``DIV`` = 9 and ``TRIM`` = 0 whatever ``PLL_CTRL`` holds.
+
+
+Reset of each domain alone
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Cause
+     - What you see at the ports
+     - State afterwards
+   * - ``rst_n`` low
+     - every ``link<n>_up``, ``link<n>_rx_credit`` and ``link<n>_tx_valid``
+       falls at once, without a clock
+     - reference domain reset (``PLL_CTRL`` 0x0009), core reset as below
+   * - soft reset
+     - every ``link<n>_up``, ``link<n>_rx_credit`` and ``link<n>_tx_valid``
+       falls at the core edge after ``link_quiesce`` is set, at least 4 core
+       cycles before the core reset, which lasts 4 reference cycles
+     - core reset, reference domain and PLL lock unchanged
+   * - loss of lock
+     - the same three outputs fall at once, without a clock
+     - core held in reset until ``LOCK`` rises, reference domain unchanged
+   * - partner reset (``partner_up`` low)
+     - receive credits cancelled, ``tx_valid`` low, partial packets dropped
+     - connections, queues and egress packets kept
+
+A core reset closes every connection, empties every queue and egress buffer,
+sets ``FREE`` to 512, clears the counters and ``STATUS[0]``, and resets the
+allocator and the configuration unit. A configuration request or response in
+flight is lost. In mode ``shift`` only ``rst_n`` resets either domain.
+
+The testbench checks each reset alone in mid-traffic, and an access in the
+first cycle after each reset ends.
+
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests that meet
+     - Outcome
+   * - two sources request one output in one cycle
+     - The output grants one source by round robin, and the other in a later
+       cycle. The order between them is free, and both are served.
+   * - one source is chosen by two outputs in one cycle
+     - The source accepts one output by round robin, and the other output
+       stays pending. The order is free.
+   * - enqueue and dequeue on one queue in one cycle
+     - Both take place. The enqueue writes the tail buffer and the dequeue
+       reads the head buffer, which differ because a packet is requested only
+       after its enqueue write. ``head`` and ``tail`` are separate registers.
+   * - a read and a write on one SRAM pair in one cycle
+     - The read goes ahead, and the write of all three memories goes one cycle
+       later, to the same tail buffer.
+   * - a grant and a slot credit on one ``occ[d][s]`` in one cycle
+     - Both apply, so the count is unchanged, and ``avail`` is computed from
+       the result.
+   * - a credit issued in the same cycle as an EOC arrives on the tag
+     - The EOC sets ``issued`` to 0 after the credit, so the credit is not
+       counted, and the partner discards it under its EOC rule.
+   * - a dropped packet's credit and a new credit on one connection
+     - ``issued`` takes both changes, and at most one credit is issued in the
+       cycle.
+   * - an open write while packets of another connection flow
+     - The other connection is not affected. The new connection gets credits
+       only once it is OPEN.
+   * - a connection write for an entry that is still CLOSING
+     - Refused (status 1), and the entry closes normally when its EOC leaves.
+       An open of another entry with the closing entry's tag is refused too.
+   * - a connection write from another slice's link
+     - Refused (status 1) without an access to the target.
+   * - configuration requests from two slices in one cycle
+     - Served one after the other, round robin. The order is free, and each
+       request waits with ``cfg_up_valid`` high until its ``cfg_up_ack``.
+   * - a ``SCRATCH`` write and a ``SCRATCH`` read in flight
+     - Served in the order the configuration unit takes them. A read returns
+       the value of the last write served before it.
+   * - a ``PLL_CTRL`` write while a previous handshake is busy
+     - The configuration unit waits until ``STATUS[1]`` is 0, then starts the
+       new handshake and sends the response. Requests from other slices wait
+       meanwhile.
+   * - ``partner_up`` falls while a packet is half received or half sent
+     - The partial received packet is dropped. The partial sent packet stays
+       in the egress and is sent again whole after ``partner_up`` rises.
+   * - ``tx_credit`` in the first cycle with ``up`` high
+     - Counted.
+
+Points that this document leaves open are listed in Noosa-EXP design review,
+Points open in the specification.

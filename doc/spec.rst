@@ -1,0 +1,751 @@
+=========================
+Noosa-EXP specification
+=========================
+
+Noosa-EXP is the packet switch core of a SAS 24G storage expander, built in
+ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). Eight identical
+port slices each serve a pair of 24G phys through one credit-based link in
+each direction, and exchange 128-bit packets through a central 8x8 crossbar.
+An expander chip carries three such cores for 48 phys.
+
+The core is built at two levels. The slice (module ``noosa_slice``) is
+hardened once and placed eight times as ``u_slice0`` to ``u_slice7``. The top
+(module ``noosa_top``) holds the crossbar, the allocator, the configuration
+unit, the clocking and reset logic and the PLL. Ports, link protocol, register
+maps and the outcome of concurrent requests are given in Noosa-EXP ports and
+registers.
+
+Every size, delay and power figure in this document is a planned estimate
+until a run measures it. A measured figure names the run that made it.
+
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - Level
+     - Planned cells
+     - Macros
+     - Outline (planned)
+   * - slice
+     - 24,000 at 16 open connections
+     - 4 ``fakeram_256x64``, 2 ``fakeram7_256x32``
+     - 126 x 132 um
+   * - top (own logic)
+     - 16,000
+     - 8 slices, 1 PLL
+     - 596 x 314 um
+
+The whole core is 8 x 24,000 + 16,000 = 208,000 placed cells, 48 SRAM macros
+and one PLL.
+
+.. list-table:: Slice units
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Unit
+     - Instance
+     - Function
+   * - ingress
+     - ``u_ingress``
+     - Registers link words at the outer edge, frames them two to a packet,
+       checks the control bytes, looks up the connection tag, diverts
+       configuration packets to the top, and drops and counts bad and
+       unknown packets.
+   * - queue manager
+     - ``u_qm``
+     - Keeps one linked-list queue per connection in a shared packet memory,
+       the free list, and the receive credits.
+   * - scheduler
+     - ``u_sched``
+     - Picks connections round robin for allocator requests, and on each
+       grant reads the packet and sends it on the crossbar.
+   * - egress
+     - ``u_egress``
+     - Holds 16 packet slots in flops, sends packets and configuration
+       responses on the transmit link, and returns freed slots to the
+       allocator.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Unit
+     - Instance
+     - Function
+   * - crossbar
+     - ``u_xbar``
+     - One 72-bit bus per source along the spine, and one 8:1 multiplexer
+       and output register per destination at its own spine position.
+   * - allocator
+     - ``u_alloc``
+     - Counts pending requests per source and destination, grants outputs
+       under the slot reservation rule, drives the crossbar selects and the
+       slot availability, and takes slot credits back.
+   * - configuration
+     - ``u_cfg``
+     - Serves configuration requests from the slices, reads and writes slice
+       and top registers, and returns a response to the originating slice.
+   * - clocking and reset
+     - ``u_clkrst``
+     - Test clock multiplexers, reset synchronizers, the reset controller,
+       the PLL control registers and the lock synchronizer.
+   * - PLL
+     - ``u_pll``
+     - Black box ``noosa_pll``, 40 x 48 um, 100 MHz in and 900 MHz out.
+
+Each slice has one crossbar connection point and one shared packet memory
+that is divided logically per queue, the structure that Virtual Channels
+Hardware Support in Switches in Relation to NoC Costs, Functions and Features
+(section Variants of considered structures) finds cheapest in hardware. Every
+open connection holds at least two buffers.
+
+``CONNECTIONS`` sets the number of connection table entries. It is 16 by
+default and is set once, between 8 and 32, at trial synthesis so that the
+slice comes nearest 24,000 cells. The slice is placed without a parameter
+override. ``HELD_MAX`` (default 24) limits the buffers that one connection
+can hold.
+
+
+Packet format
+=============
+
+A packet is two 64-bit words, word 0 then word 1, each with an 8-bit control
+byte. Both control bytes can be rebuilt from the packet's link entry, so the
+payload banks store data only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Byte
+     - Bits
+   * - word 0 control
+     - [7:6] kind (0 data, 1 end of connection (EOC), 2 and 3 malformed),
+       [5:2] length (valid bytes minus one), [1:0] tag[9:8]
+   * - word 1 control
+     - [7:0] tag[7:0]
+
+The connection tag is 10 bits. Tag 0x3FF is the configuration tag, and a
+configuration packet must have kind 0. On the crossbar a word is 72 bits,
+with the control byte in [71:64] and the data in [63:0].
+
+
+Throughput
+==========
+
+Each slice takes in one packet every two cycles and sends one every two
+cycles. At 900 MHz that is 128 bits / 2 cycles x 0.9 GHz = 57.6 Gb/s in each
+direction. A SAS 24G phy carries 22.5 Gbaud with 128b/150b encoding, that is
+19.2 Gb/s, so the pair of phys needs 38.4 Gb/s, two thirds of the slice's
+rate.
+
+In packets per 1000 cycles, full rate is 500 and line rate is
+500 x 38.4 / 57.6 = 333. The testbench's ``workload`` run reports the least
+rate over slices and directions in steady state, and its goal is 500.
+
+
+Clocks, modes and resets
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 26 12 48
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``core_clk``
+     - PLL pin ``u_pll/CLK_OUT``
+     - 1.111 ns
+     - every slice register and SRAM, and the top's datapath
+   * - ``ref_clk``
+     - pin ``ref_clk``
+     - 10 ns
+     - PLL control registers and reset controller, asynchronous to
+       ``core_clk``
+   * - ``scan_clk``
+     - pin ``scan_clk``
+     - 10 ns
+     - every scanned register, in mode ``shift`` only
+
+Setup uncertainty is 35 ps, which includes PLL jitter, and hold uncertainty
+is 10 ps, on every clock.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocking
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` from the PLL, ``ref_clk`` from its pin
+   * - ``shift``
+     - 1
+     - 1
+     - both clock multiplexers select ``scan_clk``, and the PLL inputs are
+       held at ``BYPASS`` = 1, ``DIV`` = 9, ``TRIM`` = 0
+
+Reset structure
+---------------
+
+The pin ``rst_n`` is asserted asynchronously and released through a
+synchronizer in each domain. The reference domain is reset by ``rst_n`` alone.
+
+The core reset synchronizer is asserted asynchronously when any of the
+following holds, and is released through two ``core_clk`` flops:
+
+* ``rst_n`` is low,
+* ``test_mode`` is 0 and ``LOCK`` is low,
+* ``test_mode`` is 0 and the reset controller asserts ``soft_reset_active``.
+
+Its output ``core_rst_async_n`` is registered once more to give
+``core_rst_reg_n``, which is the slices' ``rst_n`` and the synchronous reset
+of every core-domain register in the top. Every register outside the
+synchronizers has a synchronous active-low reset (or none, for pure data), so
+every one of them can be a mux-scan flop.
+
+Each slice also receives ``port_en`` = ``core_rst_async_n`` AND NOT
+``link_quiesce``. It gates the link handshake outputs (``up``, ``rx_credit``,
+``tx_valid``) with a single AND gate each, so that no link port accepts or
+sends while the logic behind it is in reset, even while ``core_clk`` is
+stopped. ``port_en`` rises one cycle before ``rst_n``, while the gated
+registers still hold their reset value of 0, so no handshake of the first
+cycle after reset is masked.
+
+A soft reset first sets ``link_quiesce``, a ``core_clk`` register, which drops
+``port_en`` synchronously. After ``QUIESCE_CYCLES`` = 4 core cycles the
+request goes to the reference domain, whose reset controller asserts
+``soft_reset_active`` for ``SOFT_RESET_REF_CYCLES`` = 4 reference cycles. The
+link partner therefore sees ``up`` fall at a clock edge, before any register
+behind the link is cleared.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Cause
+     - Reference domain
+     - Core domain
+     - Link ports
+   * - pin ``rst_n`` low
+     - PLL controls return to ``DIV`` = 9, ``TRIM`` = 0, ``BYPASS`` = 0, and
+       the reset controller goes idle
+     - held in reset while ``rst_n`` is low, released through the core
+       synchronizer once ``rst_n`` is high and ``LOCK`` is high
+     - ``port_en`` falls at once, so ``up``, ``rx_credit`` and ``tx_valid``
+       fall without a clock
+   * - soft reset (write to top ``SOFT_RESET``)
+     - unchanged, the PLL keeps its settings and its lock
+     - reset for 4 reference cycles, then released through the core
+       synchronizer
+     - ``port_en`` falls at the next core edge through ``link_quiesce``, at
+       least 4 core cycles before any register is cleared
+   * - loss of lock
+     - unchanged
+     - held in reset while ``LOCK`` is low, released two core edges after
+       ``LOCK`` rises
+     - ``port_en`` falls at once, without a clock
+
+A core reset, from any of the three causes, closes every connection, empties
+every queue and egress buffer, fills the free list (512 buffers), and resets
+the allocator and the configuration unit. Only ``rst_n`` resets the reference
+domain, and it also resets the core. In ``shift`` mode the core synchronizer
+takes ``rst_n`` alone, so lock and soft reset cannot clear registers in
+mid-chain, and the tester holds ``rst_n`` high while shifting.
+
+A reset of the link partner alone is seen as ``partner_up`` low. The slice
+then drops any partial packet, cancels every receive credit it has issued,
+clears its transmit credits and resends whole any packet whose word 1 was not
+sent. Queued packets and open connections survive.
+
+
+Memory organization and access schedule
+=======================================
+
+The queue manager has 512 packet buffers. Buffer ``p`` (9 bits) lives in bank
+pair ``p[0]`` at address ``p[8:1]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Content
+     - Memory
+     - Wrapper
+   * - word 0 data
+     - payload bank ``2*p[0]``
+     - ``sram_256x64``
+   * - word 1 data
+     - payload bank ``2*p[0]+1``
+     - ``sram_256x64``
+   * - link entry
+     - link memory ``p[0]``
+     - ``sram_256x32``
+
+A link entry holds [8:0] next buffer, [18:9] tag, [22:19] length, [24:23]
+kind, and zero in [31:25].
+
+The queue of connection ``i`` has registers ``head[i]`` and ``tail[i]``. The
+tail buffer is always allocated and empty, and the queue is empty when
+``head[i]`` equals ``tail[i]``. An enqueue of packet X writes X's two words
+into the tail buffer T, and T's link entry with next = N, where N is a newly
+allocated buffer, all in one cycle, and then sets ``tail[i]`` to N. A dequeue
+reads both words and the link entry of the head buffer in one cycle, sets
+``head[i]`` to the next field and returns the old head to the free list. The
+scheduler requests a packet only after its enqueue write has happened.
+
+Every SRAM is single-ported. The access schedule is as follows:
+
+* Reads follow grants at a fixed latency and always win.
+* A packet's write goes to all three memories of the tail buffer's pair in
+  the cycle after its word 1 is registered, or one cycle later if a read of
+  the same pair takes place in that cycle.
+* Reads come at most every second cycle (a source is never granted in two
+  consecutive cycles), and packets arrive at most every second cycle, so one
+  holding register suffices and writes never back up.
+
+The free list is a 512-bit bitmap in flops with a prefetched next free
+buffer. It allocates at every enqueue and at every open, and frees at every
+dequeue and when a closing connection's tail buffer is released. Keeping it
+in flops leaves the link memories one write per enqueue and one read per
+dequeue.
+
+
+Connections, credits and lending
+================================
+
+Connection table
+----------------
+
+The table has ``CONNECTIONS`` entries, each with a state (CLOSED, OPENING,
+OPEN or CLOSING), a tag and a destination slice. Only configuration writes
+open an entry, and only an EOC packet from the link partner closes one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - From
+     - Event
+     - To
+   * - CLOSED
+     - accepted open write (tail buffer allocated)
+     - OPENING
+   * - OPENING
+     - this slice's egress sends word 1 of the next configuration response
+     - OPEN
+   * - OPEN
+     - EOC packet arrives on the tag
+     - CLOSING
+   * - CLOSING
+     - the EOC packet is dequeued (tail buffer freed)
+     - CLOSED
+
+An open write is refused when the entry is not CLOSED, when the tag is 0x3FF,
+or when another entry that is not CLOSED uses the tag. Connection writes are
+taken only from a configuration packet that arrived on the same slice's link,
+so the next response that this slice sends is the one for the open.
+
+Receive credits
+---------------
+
+A receive credit names a tag and allows the partner to send one packet on it.
+For each connection the queue manager keeps ``queued[i]`` and ``issued[i]``,
+and ``held[i]`` = ``queued[i]`` + ``issued[i]``. The unpromised free count is
+
+   U = 512 - sum over entries not CLOSED of (1 + max(held[i], 1))
+
+which counts each connection's tail buffer and its own reserved buffer. The
+rules are:
+
+* Credits are issued only for OPEN connections, one per cycle, round robin
+  over the eligible connections, and the configuration credit has priority.
+* An OPEN connection with ``held[i]`` = 0 may always get a credit (its
+  reserved buffer).
+* A further credit is lent only if U > 0 and ``held[i]`` < ``HELD_MAX``.
+* A packet dropped on an open tag decrements ``issued[i]``, and its credit is
+  issued again by the normal rule.
+* An EOC on connection ``i`` is queued like data and sets ``issued[i]`` to 0,
+  since the partner gives up its unspent credits with it. No further credit
+  is issued on the tag.
+* While ``partner_up`` is low, every ``issued[i]`` is set to 0 by a sweep of
+  one entry per cycle, and U is adjusted. No credit is issued until the sweep
+  is done and ``partner_up`` is high, after which credits are issued afresh.
+
+The link partner discards credits for a tag from the moment it sends an EOC
+on it until it receives the OK response to a new open of that tag. Together
+with OPENING, which issues no credit until the response has been sent, this
+keeps a credit of a closed connection from reaching its next use.
+
+The protocol models check these rules at their smallest colliding size. What
+they found, and what their writer had to decide, is given in Protocol models.
+
+The slice also holds one configuration credit (tag 0x3FF). It is issued once
+``partner_up`` rises while ``up`` is high, and again each time the response
+to the previous configuration packet has been sent, so each link has at most
+one configuration packet in flight.
+
+Sizing of the buffer pool
+-------------------------
+
+With default parameters an entry can hold at most 1 + ``HELD_MAX`` = 25
+buffers, so 16 entries promise at most 400 of the 512, and U cannot reach 0.
+At ``CONNECTIONS`` = 32 the reservations take 32 x 2 = 64 buffers and 448
+remain to lend. Above 20 entries with ``HELD_MAX`` = 24 the lending limit U
+is reached before ``HELD_MAX``, and an open while U is below 2 is not yet
+covered by a rule (see Noosa-EXP design review, Points open in the
+specification).
+
+
+Scheduler, allocator, crossbar and egress
+=========================================
+
+Edges are numbered, and "at edge k" means that the register loads at that
+edge.
+
+Scheduler
+   The scheduler picks, round robin, an OPEN or CLOSING connection with a
+   queued packet not yet requested, whose destination ``d`` has
+   ``avail[d]`` = 1 and fewer than 3 outstanding requests from this slice. It
+   registers ``req_valid`` and ``req_dest`` at edge R and pushes the
+   connection index into a FIFO of depth 3 for ``d``. It never requests in two
+   consecutive cycles.
+
+Allocator
+   The allocator registers the request at R+1 (``pending[s][d]`` incremented,
+   at most 3), decides in one cycle and loads the grant register at
+   G = R+2. Each output ``d`` that was not granted in the previous cycle picks
+   round robin among sources with ``pending[s][d]`` > 0 that were not granted
+   in the previous cycle and pass the reservation check. The check passes when
+   ``occ[d][s]`` = 0 (the source's reserved slot is free) or
+   ``shared_used[d]`` < 8, where ``shared_used[d]`` is the sum over s of
+   max(``occ[d][s]`` - 1, 0). Each source accepts one output, round robin. A
+   grant decrements ``pending`` and increments ``occ``. ``avail[d]`` to source
+   ``s`` is a register of the same check, counting grants already made.
+
+Slice read
+   The slice loads its grant register at G+1 and pops the FIFO of
+   ``gnt_dest``. The SRAM address of the head buffer is captured at G+2, the
+   read register loads at G+3, and the output register loads word 0 at G+4 and
+   word 1 at G+5. ``head[i]`` is updated in time for a grant to the same
+   connection two cycles later.
+
+Crossbar
+   Destination ``d``'s multiplexer register loads word 0 at G+5 and word 1 at
+   G+6 from the source that the allocator selects. Its outputs are
+   ``xi_valid``, ``xi_data`` and ``xi_src`` of slice ``d``.
+
+Egress
+   The destination slice registers the words at G+6 and G+7 and writes them
+   into an egress slot at G+7 and G+8. The 16 slots (at most 8 reserved and 8
+   shared by the allocator's accounting) are sent in arrival order against
+   transmit credits. When a packet's word 1 has been sent, ``crd_valid`` and
+   ``crd_src`` return the slot, and the allocator decrements ``occ``. A
+   pending configuration response is sent ahead of buffered packets.
+
+
+Configuration
+=============
+
+A configuration packet carries a 32-bit request word in word 0 data[31:0].
+The ingress diverts a complete configuration packet into a one-entry register
+and raises ``cfg_up_valid``. The configuration unit serves one request at a
+time, round robin over the slices, accesses the slice or top register, and
+returns a response word, which the originating slice's egress sends as a
+packet on tag 0x3FF. The word formats and the register maps are given in
+Noosa-EXP ports and registers, Configuration.
+
+A connection write is refused unless its target is the originating slice.
+After every connection write the configuration unit reads the target's
+``STATUS`` register to report a refusal. A write to the top's ``PLL_CTRL``
+starts a request and acknowledge handshake into the reference domain. A write
+to ``SOFT_RESET`` starts the soft reset and has no response.
+
+
+Latency and throughput
+======================
+
+.. list-table:: Latency without contention
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Path
+     - Registers
+     - Cycles
+     - Limit
+   * - request to grant
+     - slice request (R), allocator input (R+1), grant (R+2), slice grant
+       register (R+3)
+     - 3
+     - 4
+   * - payload read to egress
+     - SRAM address (G+2), read register, output register, destination
+       multiplexer register, input register, egress buffer (G+7)
+     - 5
+     - 7
+
+The spare cycle in each path can hold one pipeline register on the spine if
+placed timing needs it.
+
+Because a source is granted at most every second cycle and the request loop is
+3 cycles, two requests in flight keep one source granted every second cycle.
+The scheduler's one request every two cycles never makes its own requests
+wait.
+
+The slot round trip for one source streaming to one output is counted from a
+grant at G. Word 1 reaches the egress at G+8, is sent at G+10 at the earliest,
+the slot credit is registered at G+11, reaches the allocator's input register
+at G+12 and frees the slot for a grant at about G+13. With one grant every two
+cycles the stream needs 13 / 2, that is 7 slots. It can use its own reserved
+slot and the 8 shared slots, 9 in all, so the 2 spare slots absorb about 4
+cycles of delay in the partner's transmit credits.
+
+
+Floorplan
+=========
+
+Core arrangement
+----------------
+
+The core is two rows of four slices with a horizontal spine between them. The
+north row holds slices 0 to 3 from west to east, and the south row slices 4
+to 7. The south row is the same slice flipped about its horizontal axis (MX),
+so every slice has its link pins on the die's outer edge and its crossbar and
+control pins on the spine edge. The crossbar multiplexers, the allocator, the
+configuration unit and the bus repeaters stand in the spine, since nothing is
+placed over a slice.
+
+A west column holds the PLL with its halo at the spine's west end, the
+reference-domain logic, and the west-edge pins (``ref_clk``, ``rst_n``, scan
+and test pins, ``VDDPLL``). The clock multiplexers stand in the spine just
+east of the halo.
+
+Slice outline
+-------------
+
+The cell area assumes an average of 0.2 um2 per ASAP7 cell, a mix of flops
+(about 0.29 um2) and smaller logic cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - standard cells, 24,000 x 0.2 um2
+     - 4,800 um2
+   * - payload banks, 4 x 16.72 x 42 um2
+     - 2,809 um2
+   * - link memories, 2 x 8.36 x 42 um2
+     - 702 um2
+   * - sum
+     - 8,311 um2
+   * - outline at 50% utilization
+     - 16,622 um2
+
+The height is set by a macro column, three macros of 42 um stacked (126 um)
+with two 2 um gaps and 1 um at each end, which gives 132 um (489 rows of
+0.27 um). The width is then 16,622 / 132 = 126 um, and the utilization of a
+126 x 132 um slice is 8,311 / 16,632 = 50.0%.
+
+Inside the slice, payload banks 0 and 1 and link memory 0 stand along the west
+edge, mirrored so that their M4 pins face east, and banks 2 and 3 and link
+memory 1 along the east edge with their pins facing west. In each column the
+word 0 bank is at the outer end, the link memory in the middle and the word 1
+bank at the spine end. The logic column between them, about
+126 - 2 x (16.72 + 2) = 88 um wide, carries the ingress and queue manager
+from the outer edge down to the scheduler at the spine edge, and the egress
+from the spine edge up to the outer edge.
+
+Reserved M6 band
+----------------
+
+Slices route M1 to M6, and the top reserves a third of the M6 tracks over
+every slice for its buses. M6 runs east to west at a pitch of 0.064 um, so a
+slice has 132 / 0.064 = 2,062 M6 tracks, and a third is 687. The slice's M6
+power straps continue through the band at their usual pitch, and they are
+taken to use about a sixth of the tracks. The band nearest the spine must
+therefore be 687 / (5/6) = 825 tracks high, that is 52.8 um, or 40% of the
+slice height. The slice routes no M6 signal wire in the band. The spine-end
+SRAM of each column lies wholly in the band and the link memory partly, and
+both are fed from the M6 straps above them, never down M5 alone.
+
+Pins are on M5. The outer edge carries 161 link pins and the spine edge 290
+pins, each on 126 um, that is 2,625 M5 tracks, so the spine edge uses about
+one track in nine.
+
+Spine height
+------------
+
+The spine carries the crossbar data buses and the control buses east to west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Wires along the spine
+     - Tracks
+   * - crossbar data, 2 x 8 x 72 (source and destination buses, all taken
+       through one cross-section)
+     - 1,152
+   * - control per slice (request, grant, slot credit, ``avail``,
+       configuration, ``xo_valid``, ``xi_valid``, ``xi_src``, reset and scan),
+       8 x 86
+     - 688
+   * - shared configuration buses (``cfg_addr``, ``cfg_wdata``,
+       ``cfg_rsp_data``)
+     - 56
+   * - total
+     - 1,896
+
+The reserved bands give 2 x 687 = 1,374 tracks over the two rows. The
+remaining 522 tracks run in the spine on M6, of which the spine's own power
+straps and local wiring are taken to use a third. The spine height is then
+522 x 0.064 / (2/3) = 50 um. M7 runs north to south, so it carries the drops
+from the bus tracks to the repeaters and to the slices' pins and no run along
+the spine. The top's 16,000 cells (3,200 um2) fill 12% of a 50 x 534 um
+spine, which leaves room for the repeaters.
+
+Top outline
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - west column, PLL 40 um + 2 x 10 um halo + 2 um
+     - 62 um
+   * - four slices, 4 x 126 um
+     - 504 um
+   * - three channels, 3 x 10 um (limit 12 um)
+     - 30 um
+   * - width
+     - 596 um
+   * - two rows, 2 x 132 um
+     - 264 um
+   * - spine
+     - 50 um
+   * - height
+     - 314 um
+
+The PLL is placed in the west column centred on the spine, with its signal
+pins on its east side on M5 facing the spine. With its halo it takes 60 x 68
+um, which lies within the column's height of 314 um. The west-edge signal pins
+are placed north and south of the halo.
+
+Channels between slices are plain, at most 12 um wide, and planned at 10 um.
+They carry the top's power and no cells other than those the router needs.
+
+PLL keep-out
+------------
+
+The PLL obstructs M1 to M7. Its 10 um halo holds no standard cell, no signal
+wire below M6 other than the PLL's own pin connections, and no VDD or VSS
+strap over the PLL or the halo. ``VDDPLL`` and the PLL's ``VSS`` come in on M8
+from the west edge, and the PLL's ``VSS`` joins the core grid in metal outside
+the halo.
+
+
+Clock tree
+==========
+
+The core clock leaves ``CLK_OUT`` on the PLL's east side and passes the core
+clock multiplexer just east of the halo. A trunk runs east along the spine to
+its centre and splits into a balanced tree with four taps, one between each
+facing pair of slices. Each tap feeds the ``clk`` pins of its north and south
+slice (middle of their spine edges) and the spine registers of that quarter.
+Spine registers are balanced against the slices' internal registers, because
+crossbar and allocator paths cross the boundary in both directions.
+``link<n>_clk`` is taken from slice n's own tree at its outer edge.
+
+.. list-table:: Insertion delay budget
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Planned
+   * - clock multiplexer
+     - 30 ps
+   * - trunk and branches to a slice ``clk`` pin
+     - 230 ps
+   * - tree inside the slice
+     - 225 ps
+   * - sum
+     - 485 ps
+   * - with 5% late derate
+     - 510 ps
+   * - limit, PLL output to every flop and SRAM
+     - 595 ps
+
+The margin of 85 ps covers a longer trunk if the west column grows.
+
+
+Power
+=====
+
+Slices have M1 and M2 rails, M5 straps, and M6 straps over the whole slice,
+the reserved band included. The M6 straps are the slice's power pins. The top
+adds M7 straps that meet the slices' M6 pins, and M8 and M9 straps fed from
+bumps over the core.
+
+.. list-table:: Static IR drop budget
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Supply
+     - Slice
+     - Top
+     - Total
+   * - VDD
+     - 1.0%
+     - 2.0%
+     - 3.0%
+   * - VSS
+     - 1.0%
+     - 2.0%
+     - 3.0%
+   * - VDDPLL
+     - none
+     - 2.0%
+     - 2.0%
+
+At 0.7 V nominal the slice's share is 7 mV and the top's 14 mV. The PLL draws
+3 mA, so the path from the ``VDDPLL`` bump to the PLL pin must stay below
+14 mV / 3 mA = 4.7 ohm. The SRAMs are taken at 2.0 mW per 256x64 bank and
+1.0 mW per 256x32 link memory, that is 10 mW per slice and 80 mW for the
+core. The PLL is taken at 3 mA (2.1 mW at 0.7 V).
+
+
+Scan
+====
+
+Every register except the first stage of each synchronizer is a mux-scan
+flop. Placement stitches two chains per slice and two at the top, 18 in all.
+Slice n's chains are 2n and 2n+1, and chains 16 and 17 are the top's.
+
+A slice is planned at about 4,300 flops (2,304 in the egress slots, 512 in the
+free list, about 700 in the connection table, queue pointers and credit
+counters, and about 800 elsewhere), so about 2,150 per chain. The top is
+planned at about 1,300 flops, about 650 per chain. A full load at 100 MHz
+takes about 22 us.
+
+
+Vt mix
+======
+
+LVT is the main flavour. SLVT cells are at most 32% of the cells at each level
+and over the whole core, and are used only on paths that fail with LVT.
