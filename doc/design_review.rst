@@ -149,8 +149,9 @@ Second review of the plan
        issued and issues no more, and the link hangs.
      - serious
      - While ``partner_up`` is low the queue manager cancels every issued
-       credit by a sweep of one entry per cycle, and issues fresh credits
-       after ``partner_up`` rises.
+       credit, and issues fresh credits after ``partner_up`` rises. The plan
+       had a sweep of one entry per cycle, and the RTL clears every entry at
+       each edge.
      - ``resets`` (partner reset alone in mid-traffic), ``review``
    * - S2
      - Only one end of a link resets in the middle of a packet. The other end
@@ -195,24 +196,65 @@ Second review of the plan
 Protocol models
 ===============
 
-The findings of the protocol models, and the counterexamples that became
-tests, are given in Protocol models.
-
-
-Points open in the specification
-================================
-
-These points were found by reasoning while the specification was written.
-None has a fix yet.
+The protocol models are described, with their runs and what they leave out,
+in Protocol models. Their findings are listed here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 10 24 20
+   :widths: 6 34 10 28 22
 
    * - ID
      - Failing case
      - Severity
-     - Proposed fix
+     - Fix
+     - Test or run
+   * - M1
+     - With the pool nearly lent out, an open took a tail buffer and gave a
+       reserved credit that no free buffer backed. U counted only entries
+       that were not CLOSED, so lending could bring it to 0 or 1. In the
+       credit model (``POOL`` 5, ``HELD_MAX`` 3) one connection was lent 3
+       credits, a second opened and got its reserved credit, and 4 credits
+       stood against 3 free buffers.
+     - serious
+     - Every entry, CLOSED or not, counts its tail and its reserved buffer
+       in U, so an open never needs the pool. Lending needs U >= 5, since
+       the promised sum is two cycles old.
+     - credit model and its ``U_OPEN_ENTRIES_ONLY`` fault copy; a testbench
+       test is still to be written
+   * - M2
+     - A whole packet in flight when ``partner_up`` falls is discarded and
+       its credit is cancelled by the sweep. With two sequence numbers, the
+       next packet of the connection arrived in its place.
+     - serious
+     - The partner resends, in order and with new credits, every packet that
+       the slice has not taken whole.
+     - credit model (early run with two sequence numbers), ``resets``
+   * - M3
+     - An open and a delayed write raced for the one prefetched buffer with
+       the free list down to its last buffer.
+     - moderate
+     - The model's arrival rule counts the open's claim. The RTL keeps one
+       spare per pair for enqueues and gives the open a search result that
+       no spare needs (see D1).
+     - pipeline model
+
+
+Points found while the specification was written
+================================================
+
+These points were found by reasoning while the specification was written.
+P1 to P5 are settled by the RTL as built, and the specification now states
+its behaviour. P6 is settled by a rule of the specification that no model
+run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
      - Test or run
    * - P1
      - The partner sends a configuration packet with kind 1. It is dropped as
@@ -220,19 +262,17 @@ None has a fix yet.
        reissued only after a response, is gone until ``partner_up`` falls and
        rises again.
      - moderate
-     - Issue the configuration credit again when a configuration packet is
-       dropped.
+     - The configuration credit is issued again when a configuration packet
+       is dropped as malformed.
      - ``badpkt``
    * - P2
      - With ``CONNECTIONS`` = 32 and ``HELD_MAX`` = 24, 20 connections hold 24
        packets each toward a blocked output (500 buffers promised). Twelve
        further opens each need a tail buffer and a reserved buffer, and the
-       free list runs empty before the last of them. At the default of 16
-       entries the promises stay below 16 x 25 = 400 and the case cannot
-       arise.
+       free list runs empty before the last of them.
      - minor
-     - Refuse an open while U < 2, or keep ``CONNECTIONS`` x (1 +
-       ``HELD_MAX``) at or below 512.
+     - Settled by the fix of M1, since CLOSED entries keep their
+       reservation.
      - ``churn`` at the chosen ``CONNECTIONS``
    * - P3
      - A ``CONN`` write with [15] = 0, or to an address from ``CONNECTIONS``
@@ -240,21 +280,91 @@ None has a fix yet.
        and so the response status, is not fixed. A read of ``SOFT_RESET`` is
        not fixed either.
      - minor
-     - Leave ``STATUS[0]`` at 0 (status OK) for both writes, and read
-       ``SOFT_RESET`` as 0.
+     - Both writes clear ``STATUS[0]`` (status OK), and ``SOFT_RESET`` reads
+       0.
      - ``config``
    * - P4
      - After a soft reset or a loss of lock, ``PLL_CTRL`` can read 0x0009
        while the reference-domain registers still hold the value written
        before.
      - minor
-     - Read ``PLL_CTRL`` back from the reference-domain registers through a
-       synchronizer.
+     - ``PLL_CTRL`` reads a core-side copy that is loaded from the
+       reference-domain registers whenever no handshake is busy, so it reads
+       0x0009 for one cycle after a core reset. The copy takes the registers
+       without a synchronizer, relying on them being still while no
+       handshake is busy. That path has no proof or assertion yet.
      - ``config`` after ``resets``
    * - P5
      - The number of transmit credits that a partner returns after ``up``
        rises has no stated bound, so the width of the slice's transmit credit
        counter is not fixed.
      - minor
-     - State the bound with the counter width.
+     - The counter is 8 bits, and the partner must never hold more than 255
+       transmit credits for the slice.
      - ``withhold``
+   * - P6
+     - The partner resets while its own open (request or response) or EOC is
+       in flight. Afterwards it and the slice disagree on the tag's state,
+       and a second open of the tag is refused.
+     - moderate
+     - After its own reset the partner reads back every ``CONN`` register
+       and treats an entry that is OPEN or CLOSING as its own open or
+       closing tag.
+     - none; no model run covers it
+
+
+Points open in the specification
+================================
+
+The protocol models' decisions are rules of the specification. Where the RTL
+as built differs from them, the specification states what the RTL does, and
+the difference is listed here. None has been checked by a model run or a
+test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - ID
+     - Difference
+     - Severity
+     - Proposed fix
+     - Test or run
+   * - D1
+     - The model takes the tail of an OPENING connection from the prefetch
+       register at the first edge at which no enqueue takes it. The RTL takes
+       it from the search result of a pair whose spare is valid and not taken
+       in that cycle, and writes it to head and tail one edge later. The
+       entry becomes OPEN only if the response is sent after that, but a
+       response sent while the tail is still pending is not remembered, so
+       the entry would stay OPENING. The response path of about ten cycles
+       keeps this from happening unless the allocation waits for a free
+       buffer.
+     - moderate
+     - Hold the move to OPEN until the tail is written, and model the RTL's
+       allocation in the pipeline model.
+     - pipeline model, ``churn``
+   * - D2
+     - The model frees the EOC's buffer and the tail, and closes the entry,
+       at one edge. The RTL frees the buffer and closes the entry at G+3 and
+       frees the tail at G+4, through a free port that takes one buffer per
+       cycle. A dequeue free at G+4 would be lost, which the allocator's rule
+       against grants in consecutive cycles prevents.
+     - minor
+     - Assert that a dequeue free never meets a tail free, and model the
+       one-edge delay.
+     - pipeline model, ``churn``
+   * - D3
+     - The model has one prefetch register. The RTL has one spare per pair,
+       and an enqueue takes the spare of pair 0 unless it has none.
+     - minor
+     - Model two spares.
+     - pipeline model
+   * - D4
+     - The model requires that a held write is never met by a second read of
+       its pair, and that the RTL asserts it. The RTL has no assertion. If the
+       case arose, the SRAM enable would write the held packet at the read
+       address.
+     - moderate
+     - Add the assertion in the queue manager.
+     - every run with the assertion enabled

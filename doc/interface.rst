@@ -397,25 +397,35 @@ follows, in this order.
 
    * - Packet
      - Outcome
-   * - kind 2 or 3, or tag 0x3FF with kind other than 0
-     - dropped, ``BAD`` incremented; if the tag is OPEN, its credit is
-       issued again
-   * - tag 0x3FF, kind 0
+   * - tag 0x3FF with kind other than 0
+     - dropped, ``BAD`` incremented, configuration credit issued again
+   * - kind 2 or 3 on any other tag
+     - dropped, ``BAD`` incremented. If the tag is OPEN and its issued count
+       is not 0, the credit is issued again.
+   * - tag 0x3FF, kind 0, request register empty
      - taken as a configuration request
-   * - tag of an OPEN connection, kind 0 or 1
+   * - tag 0x3FF, kind 0, request register full
+     - dropped without a count other than ``RX``
+   * - tag of an OPEN connection whose issued count is not 0, kind 0 or 1
      - queued for the connection's destination
-   * - any other tag (CLOSED, OPENING or CLOSING, or not in the table)
+   * - any other tag (CLOSED, OPENING or CLOSING, OPEN with no credit
+       issued, or not in the table)
      - dropped, ``UNKNOWN`` incremented
 
-Every packet counted here also increments ``RX``. An EOC on an OPEN
+Every packet counted here also increments ``RX``. A configuration packet can
+find the request register full only if the partner sent it without a credit.
+No credit is issued for it, and the configuration credit returns as usual
+after the response to the request being served. An EOC on an OPEN
 connection is queued, sets the connection to CLOSING and cancels its unspent
 credits. Packets on its tag after the EOC are dropped as unknown.
 
 Credits are issued only while ``up`` and ``partner_up`` are high. The
 configuration credit (tag 0x3FF) has priority. It is issued once after
-``partner_up`` rises and again each time this slice has sent word 1 of a
-configuration response, so each link has at most one configuration packet in
-flight. Connection credits are issued for OPEN connections by the rules in
+``partner_up`` rises, again each time this slice has sent word 1 of a
+configuration response, and again when a configuration packet is dropped as
+malformed, so each link has at most one configuration packet in flight. The
+first credit of a newly opened connection comes at the earliest two cycles
+after word 1 of its OK response has been driven on the transmit link. Connection credits are issued for OPEN connections by the rules in
 Noosa-EXP specification, Connections, credits and lending.
 
 Transmit direction
@@ -423,32 +433,70 @@ Transmit direction
 
 The slice sends a packet as two words in consecutive cycles with ``tx_valid``
 high, and only while it holds a transmit credit. Each ``tx_credit`` pulse adds
-one credit, and each packet uses one. Packets are sent in the order in which
-they entered the egress buffer. A pending configuration response is sent
-ahead of buffered packets.
+one credit, and each packet uses one. The slice counts its transmit credits
+in 8 bits, so the partner must never hold more than 255 transmit credits for
+it. Packets are sent in the order in which they entered the egress buffer. A
+pending configuration response is sent ahead of buffered packets.
 
 Status and reset rules
 ----------------------
 
 ``up`` low means that the slice's link logic is in reset. While ``up`` is low
-the partner clears its credit state for both directions. After ``up`` rises
-the partner returns its full transmit credit count as ``tx_credit`` pulses and
+the partner clears its credit state for both directions, counts every tag as
+closed and clears its discard state. ``rx_credit`` is low throughout, so no
+credit of the old session reaches the partner later. After ``up`` rises the
+partner returns its full transmit credit count as ``tx_credit`` pulses and
 waits for receive credits.
 
-While ``partner_up`` is low (or ``rst_n`` is low):
+Let E be the first edge at which the slice samples ``partner_up`` low (or
+``rst_n`` low). From E on, until ``partner_up`` is sampled high again:
 
-* the ingress ignores ``rx_valid`` and clears its word count, so a partial
-  packet is discarded,
-* the queue manager cancels every receive credit it has issued, and issues no
-  credit until its cancellation sweep is done and ``partner_up`` is high
-  again,
-* the egress holds ``tx_valid`` low and clears its credit count and its word
-  count, and a packet whose word 1 was not sent is sent again whole later,
-* queued packets, egress packets and open connections survive.
+* the ingress ignores every word that the partner drove while ``partner_up``
+  was low and clears its word count, so a partial packet is discarded,
+* the queue manager sets every issued count to 0 at each edge from E+1, and
+  issues credits again from the cycle after it samples ``partner_up`` high,
+* the egress loads no word at E or later and clears its credit count and its
+  word count, and a packet whose word 1 was not loaded before E is sent again
+  whole later,
+* queued packets, egress packets, the pending configuration response and open
+  connections survive.
 
-The partner in turn discards a partial packet when ``up`` falls. After it
-sends an EOC on tag T, the partner discards every credit for T until it
-receives the OK response to a new open of T.
+The ingress and the queue manager act on a registered copy of ``partner_up``
+and the egress on the port itself. One credit can therefore still be driven on
+``rx_credit`` in the cycle after E, and a word loaded at E-1 is driven in the
+cycle before E, while ``partner_up`` is already low. That word counts as sent,
+and a packet whose word 1 it is is not sent again.
+
+The partner must keep the following rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Partner rule
+   * - ``up`` falls
+     - Discard a partial received packet, clear the credit state of both
+       directions, count every tag as closed and clear the discard state.
+   * - partner sends an EOC on tag T, or receives a refusal (status 1) of its
+       open of T
+     - Discard every credit for T until the OK response to a new open of T.
+   * - credits, responses and packets arrive
+     - Handle them in the cycle order in which the slice drives them. The first
+       credit of a newly opened tag follows its OK response.
+   * - partner drives ``partner_up`` low
+     - Discard any credit or word that the slice drives while ``partner_up`` is
+       low. Every packet that the slice has not taken whole (word 1 driven
+       while ``partner_up`` was high) is discarded by the slice, and its credit
+       is cancelled. Send such packets again, in order, with new credits.
+   * - partner comes out of its own reset
+     - Read back every ``CONN`` register of the slice before opening or
+       closing a tag. Treat an entry that is OPEN as an open tag of the
+       partner's own, and an entry that is CLOSING as a tag that the partner
+       is closing. A configuration response that arrives before the first
+       configuration credit answers a request sent before the reset.
+   * - transmit credits
+     - Never hold more than 255 transmit credits for the slice.
 
 After a core reset ``port_en`` rises at edge E, ``rst_n`` rises one cycle
 later, and ``up`` rises at the first edge at which the slice samples ``rst_n``
@@ -502,14 +550,16 @@ of one packet without contention.
 
 The allocator holds the select of destination d's multiplexer, with a valid
 bit, during [G+4, G+6). ``xi_valid``, ``xi_data`` and ``xi_src`` of slice d
-are the multiplexer register, high during [G+5, G+7). ``xo_valid`` is high
-only for granted packets.
+are the multiplexer register, high during [G+5, G+7). ``xi_valid`` is set
+only when the select is valid and the selected source's ``xo_valid`` is high.
+``xo_valid`` is high only for granted packets.
 
 Request to slice grant register is 3 cycles (limit 4), and payload read to
 egress buffer is 5 cycles (limit 7).
 
 ``avail[d]`` to source s is a register, 1 when ``occ[d][s]`` = 0 or
-``shared_used[d]`` < 8, counting grants already made. When the egress has sent
+``shared_used[d]`` < 8. A grant at G reaches ``occ`` and ``avail`` at G+1, so
+``avail`` trails the grants by one cycle. When the egress has sent
 word 1 of a packet it raises ``crd_valid`` with ``crd_src`` for one cycle.
 The allocator registers the credit and then decrements ``occ[d][src]``.
 
@@ -534,9 +584,9 @@ round robin over the slices.
    * - C+2
      - configuration unit samples ``cfg_rdata``
 
-After a connection write (target 0 to 7, address below 0x20) the
-configuration unit reads
-the target's ``STATUS`` in the same way to set the response status. It then
+After a connection write (target 0 to 7, address below 0x20) written at edge
+C+1, the configuration unit reads the target's ``STATUS`` in the same way,
+with ``cfg_sel`` loaded at C+4, to set the response status. It then
 pulses ``cfg_rsp_valid`` for one cycle with ``cfg_rsp_data`` to the
 originating slice, which holds one response and sends it as a packet.
 
@@ -622,9 +672,10 @@ counter clears it. An unmapped address reads 0 and ignores writes.
      - R/W
      - 0
      - write: [15] open, [12:10] destination, [9:0] tag. Read: [15] OPENING
-       or OPEN, [14] CLOSING, [12:10] destination, [9:0] tag. Mapped for
-       i < ``CONNECTIONS``. Read [12:0] is checked only while [15] or [14]
-       is set.
+       or OPEN, [14] CLOSING, [12:10] destination, [9:0] tag, [13] zero.
+       Mapped for i < ``CONNECTIONS``. A CLOSED entry keeps the tag and
+       destination of its last open (0 after a core reset), so only [15]
+       and [14] are defined while both are 0.
    * - 0x20
      - ``BAD``
      - R/clear
@@ -634,7 +685,7 @@ counter clears it. An unmapped address reads 0 and ignores writes.
      - ``UNKNOWN``
      - R/clear
      - 0
-     - packets dropped on a tag that is not OPEN
+     - packets dropped on a tag that is not OPEN or has no credit issued
    * - 0x22
      - ``RX``
      - R/clear
@@ -658,9 +709,12 @@ counter clears it. An unmapped address reads 0 and ignores writes.
 
 A write with [15] = 1 to ``CONN[i]`` opens entry i (state OPENING) with the
 given tag and destination, and clears ``STATUS[0]``. The write is refused, and
-sets ``STATUS[0]``, when entry i is not CLOSED, when the tag is 0x3FF, or when
-another entry that is not CLOSED uses the tag. A write with [15] = 0 is
-ignored, since only an EOC closes a connection. The entry becomes OPEN when
+sets ``STATUS[0]``, when entry i is not CLOSED, when the tag is 0x3FF, when
+another entry that is not CLOSED uses the tag, or within about two cycles of
+the previous accepted open, while its tail buffer is being allocated. A write
+with [15] = 0, and a write to an address from ``CONNECTIONS`` to 0x1F,
+changes nothing and clears ``STATUS[0]``, since only an EOC closes a
+connection. The entry becomes OPEN when
 this slice's egress has sent word 1 of the response to the open, and it
 receives credits only from then on.
 
@@ -680,13 +734,17 @@ Top registers (target 8)
      - ``PLL_CTRL``
      - R/W
      - 0x0009
-     - [5:0] ``DIV``, [9:6] ``TRIM``, [10] ``BYPASS``. A write starts the
-       handshake to the reference domain.
+     - [5:0] ``DIV``, [9:6] ``TRIM``, [10] ``BYPASS``. A write waits
+       while ``STATUS[1]`` is 1, then starts the handshake to the reference
+       domain and is answered at once. A read returns a core-side copy,
+       loaded from the reference-domain registers in every cycle in which
+       no handshake is busy.
    * - 0x01
      - ``SOFT_RESET``
      - W
      - none
-     - a write of any value starts a soft reset, with no response
+     - a write of any value starts a soft reset, with no response. Reads
+       0.
    * - 0x02
      - ``STATUS``
      - R
@@ -697,7 +755,12 @@ Top registers (target 8)
      - ``SCRATCH``
      - R/W
      - 0
-     - any value
+     - any value, cleared by every core reset
+
+The other top addresses read 0, and a write to them or to ``STATUS`` changes
+nothing and gets status 0. Since the copy of ``PLL_CTRL`` is reset with the
+core, it reads 0x0009 for one cycle after a core reset and then shows the
+reference-domain registers again.
 
 A change of ``DIV`` makes the PLL lose lock, which resets the core (see
 Reset of each domain alone). In mode ``shift`` the PLL inputs are held at
@@ -727,12 +790,13 @@ Reset of each domain alone
      - the same three outputs fall at once, without a clock
      - core held in reset until ``LOCK`` rises, reference domain unchanged
    * - partner reset (``partner_up`` low)
-     - receive credits cancelled, ``tx_valid`` low, partial packets dropped
-     - connections, queues and egress packets kept
+     - receive credits cancelled, ``tx_valid`` low, partial packets dropped,
+       as in Link protocol, Status and reset rules
+     - connections, queues, egress packets and a pending response kept
 
 A core reset closes every connection, empties every queue and egress buffer,
-sets ``FREE`` to 512, clears the counters and ``STATUS[0]``, and resets the
-allocator and the configuration unit. A configuration request or response in
+sets ``FREE`` to 512, clears the counters, ``STATUS[0]`` and the top's
+``SCRATCH``, and resets the allocator and the configuration unit. A configuration request or response in
 flight is lost. In mode ``shift`` only ``rst_n`` resets either domain.
 
 The testbench checks each reset alone in mid-traffic, and an access in the
@@ -778,6 +842,11 @@ Concurrent requests
        An open of another entry with the closing entry's tag is refused too.
    * - a connection write from another slice's link
      - Refused (status 1) without an access to the target.
+   * - an open write while the tail buffer of the previous accepted open is
+       being allocated
+     - Refused (status 1). Accesses of the configuration unit are about ten
+       cycles apart, so this happens only when the tail allocation has to
+       wait for a free buffer.
    * - configuration requests from two slices in one cycle
      - Served one after the other, round robin. The order is free, and each
        request waits with ``cfg_up_valid`` high until its ``cfg_up_ack``.
@@ -790,7 +859,9 @@ Concurrent requests
        meanwhile.
    * - ``partner_up`` falls while a packet is half received or half sent
      - The partial received packet is dropped. The partial sent packet stays
-       in the egress and is sent again whole after ``partner_up`` rises.
+       in the egress and is sent again whole after ``partner_up`` rises. A
+       packet whose word 1 was loaded before the first edge that samples
+       ``partner_up`` low counts as sent.
    * - ``tx_credit`` in the first cycle with ``up`` high
      - Counted.
 

@@ -268,7 +268,9 @@ mid-chain, and the tester holds ``rst_n`` high while shifting.
 A reset of the link partner alone is seen as ``partner_up`` low. The slice
 then drops any partial packet, cancels every receive credit it has issued,
 clears its transmit credits and resends whole any packet whose word 1 was not
-sent. Queued packets and open connections survive.
+sent. Queued packets and open connections survive. The partner's side of the
+same event, including how it recovers the state of its own connections, is
+given in Noosa-EXP ports and registers, Link protocol.
 
 
 Memory organization and access schedule
@@ -316,11 +318,21 @@ Every SRAM is single-ported. The access schedule is as follows:
   consecutive cycles), and packets arrive at most every second cycle, so one
   holding register suffices and writes never back up.
 
-The free list is a 512-bit bitmap in flops with a prefetched next free
-buffer. It allocates at every enqueue and at every open, and frees at every
-dequeue and when a closing connection's tail buffer is released. Keeping it
-in flops leaves the link memories one write per enqueue and one read per
-dequeue.
+The free list is a 512-bit bitmap in flops, one half per bank pair, with
+one prefetched spare buffer per pair. An enqueue takes the spare of pair 0,
+or that of pair 1 when pair 0 has none. A spare reloads at the edge that takes
+it, with the lowest-numbered free buffer of its pair. A buffer freed at an
+edge is in the bitmap after that edge, so the search of that cycle does not
+see it. An open takes its tail buffer straight from the search result of a
+pair whose spare is valid and not taken in that cycle, so a steady receive
+stream cannot starve it. Keeping the free list in flops leaves the link
+memories one write per enqueue and one read per dequeue.
+
+The head update and the free of a dequeued buffer take place at G+3, where
+G is the allocator's grant (see Scheduler, allocator, crossbar and egress).
+When the dequeued packet is an EOC, the entry becomes CLOSED at the same edge
+and its tail buffer is freed one edge later, at G+4. No other buffer is freed
+at G+4, because a source is never granted in two consecutive cycles.
 
 
 Connections, credits and lending
@@ -341,72 +353,89 @@ open an entry, and only an EOC packet from the link partner closes one.
      - Event
      - To
    * - CLOSED
-     - accepted open write (tail buffer allocated)
+     - accepted open write
      - OPENING
    * - OPENING
-     - this slice's egress sends word 1 of the next configuration response
+     - this slice's egress sends word 1 of the next configuration response,
+       and the tail buffer has been allocated
      - OPEN
    * - OPEN
      - EOC packet arrives on the tag
      - CLOSING
    * - CLOSING
-     - the EOC packet is dequeued (tail buffer freed)
+     - the EOC packet is dequeued (tail buffer freed one edge later)
      - CLOSED
 
 An open write is refused when the entry is not CLOSED, when the tag is 0x3FF,
-or when another entry that is not CLOSED uses the tag. Connection writes are
-taken only from a configuration packet that arrived on the same slice's link,
-so the next response that this slice sends is the one for the open.
+when another entry that is not CLOSED uses the tag, or while the tail buffer
+of the previous accepted open is still being allocated. The allocation takes
+two cycles when a pair has a spare buffer that no enqueue takes in the first
+of them. The tail buffer becomes the entry's head and tail one edge after it
+is taken from the free list. Connection writes are taken only from a
+configuration packet that arrived on the same slice's link, so the next
+response that this slice sends is the one for the open, and it leaves the
+egress about ten cycles after the write, long after the tail is in place.
 
 Receive credits
 ---------------
 
 A receive credit names a tag and allows the partner to send one packet on it.
 For each connection the queue manager keeps ``queued[i]`` and ``issued[i]``,
-and ``held[i]`` = ``queued[i]`` + ``issued[i]``. The unpromised free count is
+and ``held[i]`` = ``queued[i]`` + ``issued[i]``, which is 0 for a CLOSED
+entry. The unpromised free count is
 
-   U = 512 - sum over entries not CLOSED of (1 + max(held[i], 1))
+   U = 512 - sum over every entry i, CLOSED ones included, of
+   (1 + max(held[i], 1))
 
-which counts each connection's tail buffer and its own reserved buffer. The
-rules are:
+Every entry counts its tail buffer and its own reserved buffer whether it is
+open or not, so an open never needs the pool, and after a core reset
+U = 512 - 2 x ``CONNECTIONS``. The rules are:
 
 * Credits are issued only for OPEN connections, one per cycle, round robin
   over the eligible connections, and the configuration credit has priority.
 * An OPEN connection with ``held[i]`` = 0 may always get a credit (its
   reserved buffer).
-* A further credit is lent only if U > 0 and ``held[i]`` < ``HELD_MAX``.
+* A further credit is lent only if ``held[i]`` < ``HELD_MAX`` and U >= 5.
+  The sum behind U is taken in two register stages from the held counts of
+  two cycles before, so up to three lends, that cycle's included, are not in
+  it. The margin of 5 keeps the true U at 2 or more.
 * A packet dropped on an open tag decrements ``issued[i]``, and its credit is
   issued again by the normal rule.
 * An EOC on connection ``i`` is queued like data and sets ``issued[i]`` to 0,
   since the partner gives up its unspent credits with it. No further credit
-  is issued on the tag.
-* While ``partner_up`` is low, every ``issued[i]`` is set to 0 by a sweep of
-  one entry per cycle, and U is adjusted. No credit is issued until the sweep
-  is done and ``partner_up`` is high, after which credits are issued afresh.
+  is issued on the tag, and a credit issued in the same cycle is not counted.
+* While ``partner_up`` is low, ``issued[i]`` of every entry is set to 0 at
+  each edge, and ``held[i]`` to ``queued[i]``. The first new credit is
+  driven one cycle after the edge at which the slice samples ``partner_up``
+  high again.
 
 The link partner discards credits for a tag from the moment it sends an EOC
-on it until it receives the OK response to a new open of that tag. Together
-with OPENING, which issues no credit until the response has been sent, this
-keeps a credit of a closed connection from reaching its next use.
+on it, or receives a refusal of its open of that tag, until it receives the
+OK response to a new open of that tag. Together with OPENING, which issues no
+credit until the response has been sent, this keeps a credit of a closed
+connection from reaching its next use. The rules that the partner must keep
+are listed in Noosa-EXP ports and registers, Link protocol.
 
 The protocol models check these rules at their smallest colliding size. What
 they found, and what their writer had to decide, is given in Protocol models.
+The U rule above comes from a finding of the credit model.
 
 The slice also holds one configuration credit (tag 0x3FF). It is issued once
-``partner_up`` rises while ``up`` is high, and again each time the response
-to the previous configuration packet has been sent, so each link has at most
+``partner_up`` rises while ``up`` is high, again each time the response to
+the previous configuration packet has been sent, and again at once when a
+configuration packet is dropped as malformed. Each link therefore has at most
 one configuration packet in flight.
 
 Sizing of the buffer pool
 -------------------------
 
 With default parameters an entry can hold at most 1 + ``HELD_MAX`` = 25
-buffers, so 16 entries promise at most 400 of the 512, and U cannot reach 0.
-At ``CONNECTIONS`` = 32 the reservations take 32 x 2 = 64 buffers and 448
-remain to lend. Above 20 entries with ``HELD_MAX`` = 24 the lending limit U
-is reached before ``HELD_MAX``, and an open while U is below 2 is not yet
-covered by a rule (see Noosa-EXP design review, Points open in the
-specification).
+buffers, so 16 entries promise at most 400 of the 512 and U stays at 112 or
+more. At ``CONNECTIONS`` = 32 the reservations take 32 x 2 = 64 buffers and
+448 remain to lend. Above 20 entries with ``HELD_MAX`` = 24 the lending limit
+on U is reached before ``HELD_MAX``. Since CLOSED entries keep their
+reservation, an open at that point still finds its tail and its reserved
+buffer free.
 
 
 Scheduler, allocator, crossbar and egress
@@ -421,7 +450,11 @@ Scheduler
    ``avail[d]`` = 1 and fewer than 3 outstanding requests from this slice. It
    registers ``req_valid`` and ``req_dest`` at edge R and pushes the
    connection index into a FIFO of depth 3 for ``d``. It never requests in two
-   consecutive cycles.
+   consecutive cycles. A packet whose enqueue write takes place at edge W is
+   counted at W+1. The pick is registered at W+2, using ``avail`` as it was one
+   cycle before, and the request follows at R = W+3 if ``avail[d]`` is still 1
+   in that cycle. Otherwise the pick is dropped and a new one is made, so R is
+   W+3 at the earliest.
 
 Allocator
    The allocator registers the request at R+1 (``pending[s][d]`` incremented,
@@ -432,28 +465,39 @@ Allocator
    ``occ[d][s]`` = 0 (the source's reserved slot is free) or
    ``shared_used[d]`` < 8, where ``shared_used[d]`` is the sum over s of
    max(``occ[d][s]`` - 1, 0). Each source accepts one output, round robin. A
-   grant decrements ``pending`` and increments ``occ``. ``avail[d]`` to source
-   ``s`` is a register of the same check, counting grants already made.
+   grant decrements ``pending`` and increments ``occ`` one edge after the
+   grant register, at G+1. ``avail[d]`` to source ``s`` is a register of the
+   same check, loaded at the same edge, so it trails the grants by one cycle.
+   No grant is lost by this, because neither the source nor the output can be
+   granted in the cycle after a grant.
 
 Slice read
    The slice loads its grant register at G+1 and pops the FIFO of
    ``gnt_dest``. The SRAM address of the head buffer is captured at G+2, the
    read register loads at G+3, and the output register loads word 0 at G+4 and
-   word 1 at G+5. ``head[i]`` is updated in time for a grant to the same
-   connection two cycles later.
+   word 1 at G+5. ``head[i]`` takes the link entry's next field at G+3, and
+   the read buffer returns to the free list at the same edge, in time for a
+   grant to the same connection two cycles later.
 
 Crossbar
    Destination ``d``'s multiplexer register loads word 0 at G+5 and word 1 at
    G+6 from the source that the allocator selects. Its outputs are
-   ``xi_valid``, ``xi_data`` and ``xi_src`` of slice ``d``.
+   ``xi_valid``, ``xi_data`` and ``xi_src`` of slice ``d``. ``xi_valid`` is
+   set only when the select is valid and the selected source's ``xo_valid``
+   is high.
 
 Egress
    The destination slice registers the words at G+6 and G+7 and writes them
    into an egress slot at G+7 and G+8. The 16 slots (at most 8 reserved and 8
    shared by the allocator's accounting) are sent in arrival order against
-   transmit credits. When a packet's word 1 has been sent, ``crd_valid`` and
-   ``crd_src`` return the slot, and the allocator decrements ``occ``. A
-   pending configuration response is sent ahead of buffered packets.
+   transmit credits, word 0 at G+9 and word 1 at G+10 at the earliest.
+   ``crd_valid`` and ``crd_src`` load at the same edge as word 1 and return
+   the slot, and the allocator decrements ``occ``. A pending configuration
+   response is sent ahead of buffered packets. Each ``tx_credit`` pulse is
+   registered once and then added to an 8-bit credit counter. The egress
+   uses the ``partner_up`` port without a register, so it loads no word at an
+   edge if ``partner_up`` was low in the cycle before. The ingress and the queue
+   manager use a registered copy of ``partner_up``.
 
 
 Configuration
@@ -467,8 +511,9 @@ returns a response word, which the originating slice's egress sends as a
 packet on tag 0x3FF. The word formats and the register maps are given in
 Noosa-EXP ports and registers, Configuration.
 
-A connection write is refused unless its target is the originating slice.
-After every connection write the configuration unit reads the target's
+A connection write (target 0 to 7, address below 0x20) is refused unless
+its target is the originating slice. Three cycles after every connection
+write that reaches the slice, the configuration unit reads the target's
 ``STATUS`` register to report a refusal. A write to the top's ``PLL_CTRL``
 starts a request and acknowledge handshake into the reference domain. A write
 to ``SOFT_RESET`` starts the soft reset and has no response.
@@ -505,12 +550,13 @@ The scheduler's one request every two cycles never makes its own requests
 wait.
 
 The slot round trip for one source streaming to one output is counted from a
-grant at G. Word 1 reaches the egress at G+8, is sent at G+10 at the earliest,
-the slot credit is registered at G+11, reaches the allocator's input register
-at G+12 and frees the slot for a grant at about G+13. With one grant every two
-cycles the stream needs 13 / 2, that is 7 slots. It can use its own reserved
-slot and the 8 shared slots, 9 in all, so the 2 spare slots absorb about 4
-cycles of delay in the partner's transmit credits.
+grant at G. Word 1 reaches the egress at G+8 and is sent at G+10 at the
+earliest, when ``crd_valid`` also loads. The allocator registers the slot
+credit at G+11, updates ``occ`` at G+12 and can grant the slot again at
+G+13. With one grant every two cycles the stream needs 13 / 2, that is 7
+slots. It can use its own reserved slot and the 8 shared slots, 9 in all, so
+the 2 spare slots absorb about 4 cycles of delay in the partner's transmit
+credits.
 
 
 Floorplan
