@@ -313,6 +313,19 @@ module noosa_qm #(
     end
   end
 
+  // Keep the response in mind when it leaves before the tail is written
+  logic open_answered;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_answered <= 1'b0;
+    end else if (open_accept) begin
+      open_answered <= 1'b0;
+    end else if (response_sent) begin
+      open_answered <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_pending <= 1'b0;
@@ -547,7 +560,7 @@ module noosa_qm #(
           state[i] <= OPENING;
           tag[i] <= cfg_wdata[9:0];
           dest[i] <= cfg_wdata[12:10];
-        end else if (response_sent && state[i] == OPENING && !(open_pending && open_conn == CW'(i))) begin
+        end else if ((response_sent || open_answered) && state[i] == OPENING && !(open_pending && open_conn == CW'(i))) begin
           state[i] <= OPEN;
         end else if (arrive_here && arrival_eoc) begin
           state[i] <= CLOSING;
