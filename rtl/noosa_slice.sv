@@ -1,7 +1,7 @@
 // Port slice
 
 module noosa_slice #(
-  parameter int CONNECTIONS = 16
+  parameter int CONNECTIONS = 32
 ) (
   input  logic        rx_valid,
   input  logic [63:0] rx_data,
