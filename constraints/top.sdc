@@ -1,0 +1,117 @@
+# Noosa-EXP top constraints
+
+# Units are ps and fF. The mode comes from SIGNOFF_MODE or TOP_MODE (func by default).
+set mode func
+foreach name {SIGNOFF_MODE TOP_MODE} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set mode $::env($name)
+        break
+    }
+}
+if {$mode ni {func shift}} {
+    error "top.sdc: unknown mode $mode"
+}
+
+# Core clock from the PLL, reference clock from its pin
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+if {$mode eq "func"} {
+    create_clock -name core_clk -period 1111 [get_pins u_pll/CLK_OUT]
+    set data_clock core_clk
+} else {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    set data_clock scan_clk
+}
+
+# Pick the mode at the test clock multiplexers and scan enable.
+# In shift both multiplexers pass scan_clk and the PLL is bypassed.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    # The tester holds scan_clk low outside scan.
+    set_case_analysis 0 [get_ports scan_clk]
+} else {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Forwarded link clocks: the partner's clock, taken from each slice's tree at its outer edge
+for {set n 0} {$n < 8} {incr n} {
+    if {$mode eq "func"} {
+        create_generated_clock -name link${n}_clk -source [get_pins u_pll/CLK_OUT] -master_clock core_clk \
+            -divide_by 1 [get_ports link${n}_clk]
+    } else {
+        create_generated_clock -name link${n}_clk -source [get_ports scan_clk] -master_clock scan_clk \
+            -divide_by 1 [get_ports link${n}_clk]
+    }
+}
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates: 5% on cells and wires
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+
+# Derate the PLL by 10%, because its views are written from data sheet figures of one corner
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */noosa_pll]
+set_timing_derate -cell_delay -cell_check -late 1.10 [get_lib_cells */noosa_pll]
+
+# Port budgets from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $data_clock]
+
+# Link interfaces
+set link_inputs [get_ports {link*_rx_valid link*_rx_data[*] link*_rx_ctrl[*] link*_tx_credit link*_partner_up}]
+set link_outputs [get_ports {link*_rx_credit link*_rx_credit_tag[*] link*_tx_valid link*_tx_data[*] link*_tx_ctrl[*] link?_up}]
+set_input_delay {*}$outside -max 445 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 445 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# Scan interface, half of the period of the clock of the registers it reaches
+set scan_half [expr {$data_clock eq "core_clk" ? 555.5 : 5000.0}]
+set_input_delay {*}$outside -max $scan_half [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_half [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Asynchronous inputs: rst_n and the PLL's LOCK are bounded to one core period into their synchronizers
+# and the reset synchronizers' clears, and get no hold check, because both change at any time.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_pins u_pll/LOCK]
+set_false_path -hold -from [get_pins u_pll/LOCK]
+
+if {$mode eq "func"} {
+    # Bound the requests from the core domain to one core period into the reference synchronizers,
+    # instead of a clock group, so that a path left unsynchronized still fails.
+    set to_ref_sync [get_pins {u_clkrst.u_soft_request_sync.first_stage*/D u_clkrst.u_pll_request_sync.first_stage*/D}]
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $to_ref_sync
+    set_false_path -hold -from [get_clocks core_clk] -to $to_ref_sync
+
+    # Bound the acknowledge from the reference domain into its core synchronizer the same way.
+    set to_core_sync [get_pins {u_clkrst.u_pll_ack_sync.first_stage*/D}]
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks ref_clk] -to $to_core_sync
+    set_false_path -hold -from [get_clocks ref_clk] -to $to_core_sync
+
+    # The held PLL control word is stable while its request crosses, so it is bounded like the request.
+    set ref_control [get_cells {u_clkrst.div_reg* u_clkrst.trim_reg* u_clkrst.bypass_reg*}]
+    set_max_delay 1111 -ignore_clock_latency -from [get_cells u_clkrst.pll_held_data*] -to $ref_control
+    set_false_path -hold -from [get_cells u_clkrst.pll_held_data*] -to $ref_control
+
+    # The control copy back into the core domain is loaded only while no write is in flight.
+    set_max_delay 1111 -ignore_clock_latency -from $ref_control -to [get_cells u_clkrst.pll_ctrl*]
+    set_false_path -hold -from $ref_control -to [get_cells u_clkrst.pll_ctrl*]
+
+    # The soft reset from the reference domain asserts the core reset synchronizer asynchronously.
+    set core_reset_sync [get_cells u_clkrst.u_core_reset_sync.*]
+    set_max_delay 1111 -ignore_clock_latency -from [get_cells u_clkrst.soft_reset_active*] -to $core_reset_sync
+    set_false_path -hold -from [get_cells u_clkrst.soft_reset_active*] -to $core_reset_sync
+}
