@@ -49,7 +49,8 @@
       "+test=reset_pin",
       "+test=reset_soft",
       "+test=reset_lock",
-      "+test=partner"
+      "+test=partner",
+      "+test=pool"
     ]
   },
   "spec": "doc/spec.rst",

@@ -673,9 +673,8 @@ counter clears it. An unmapped address reads 0 and ignores writes.
      - 0
      - write: [15] open, [12:10] destination, [9:0] tag. Read: [15] OPENING
        or OPEN, [14] CLOSING, [12:10] destination, [9:0] tag, [13] zero.
-       Mapped for i < ``CONNECTIONS``. A CLOSED entry keeps the tag and
-       destination of its last open (0 after a core reset), so only [15]
-       and [14] are defined while both are 0.
+       Mapped for i < ``CONNECTIONS``. A CLOSED entry reads the tag and
+       destination of its last open, and 0 after a core reset.
    * - 0x20
      - ``BAD``
      - R/clear

@@ -50,6 +50,7 @@ module noosa_link_partner
   real link_up_time = 0.0;
   bit first_config = 0;
   int credit_now_tag = 0;
+  bit word1_last = 0;
 
   initial begin
     rx_valid = 1'b0;
@@ -200,6 +201,8 @@ module noosa_link_partner
       error($sformatf("link %0d: src %0d tag %03h packet after its EOC", l, src, tag));
     conn_recv[src][tag]++;
     seen_ctrl[kind][length] = 1'b1;
+    if (order_log_on[l])
+      order_log[l].push_back(src * TAGS + tag);
     if (show_packets > 0) begin
       show_packets--;
       $display("output %0d: %0d/%03h#%0d length %0d", l, src, tag, seq, length);
@@ -508,11 +511,12 @@ module noosa_link_partner
         pc_state[l][e] = P_CLOSED;
 
     // partner reset
+    word1_last = rx_valid === 1'b1 && !rx_word;
     rx_valid = 1'b0;
     tx_credit = 1'b0;
     if (partner_up && down_request[l] && !cfg_in_flight[l] &&
         (!down_after_word0[l] || (tx_word && tx_valid === 1'b1)) &&
-        (!down_with_word1[l] || rx_word)) begin
+        (!down_with_word1[l] || rx_word) && (!down_after_word1[l] || word1_last)) begin
       partner_up = 1'b0;
       down_request[l] = 1'b0;
       down_left = down_cycles[l];

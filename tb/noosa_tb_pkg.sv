@@ -178,6 +178,7 @@ package noosa_tb_pkg;
   int down_cycles [LINKS];
   bit down_after_word0 [LINKS];
   bit down_with_word1 [LINKS];
+  bit down_after_word1 [LINKS];
   bit partner_is_up [LINKS];
   int partner_resets [LINKS];
 
@@ -216,6 +217,10 @@ package noosa_tb_pkg;
   bit seen_ctrl [2][16];
   int show_packets = 0;
   bit figure_window = 1'b0;
+
+  // order of packets at an output, by tag and source
+  bit order_log_on [LINKS];
+  int order_log [LINKS][$];
 
   // latency probe
   bit latency_probe = 0;
@@ -276,6 +281,9 @@ package noosa_tb_pkg;
       down_cycles[l] = 0;
       down_after_word0[l] = 1'b0;
       down_with_word1[l] = 1'b0;
+      down_after_word1[l] = 1'b0;
+      order_log_on[l] = 1'b0;
+      order_log[l].delete();
       partner_is_up[l] = 1'b0;
       partner_resets[l] = 0;
       inject_request[l] = 1'b0;

@@ -454,10 +454,14 @@ package noosa_tb_seq;
 
     static task automatic test_hotspot();
       power_on(60.0);
-      for (int l = 0; l < LINKS; l++)
-        open_post(l, 0, tag_for(l, 0, 1), 2);
-      for (int l = 0; l < LINKS; l++)
-        open_check(l);
+
+      // several entries per source, so that each request FIFO mixes them
+      for (int e = 0; e < 3; e++) begin
+        for (int l = 0; l < LINKS; l++)
+          open_post(l, e, tag_for(l, e, 1), 2);
+        for (int l = 0; l < LINKS; l++)
+          open_check(l);
+      end
       traffic(M_FULL, PICK_ORDER, 0);
       measure(1500, 4000);
       if (rate_tx[2] < 500)
@@ -534,6 +538,11 @@ package noosa_tb_seq;
       logic [31:0] response;
       int result;
       power_on(60.0);
+
+      // every connection entry reads 0 after a core reset
+      $display("%0.0f ns connection entries after reset", $realtime);
+      for (int e = 0; e < ENTRIES; e++)
+        expect_read(0, 0, e, 0, "CONN after reset");
       open_set(2, 0, 1, 1'b0);
       traffic(M_RANDOM, PICK_ORDER, 128);
       cycles(500);
@@ -1006,6 +1015,29 @@ package noosa_tb_seq;
         error($sformatf("after loss of lock: %0d packets per 1000 cycles", least_rate(1'b1, -1)));
       check_tx_credits_used(0);
       wind_down("reset_lock");
+
+      // BYPASS reads back; a change of the PLL controls may take lock away
+      $display("%0.0f ns BYPASS reads back after the PLL settles again", $realtime);
+      pll_write(16'h0409);
+      expect_read(1, TOP, T_PLL_CTRL, 16'h0409, "PLL_CTRL with BYPASS set");
+      pll_write(16'h0009);
+      expect_read(2, TOP, T_PLL_CTRL, 16'h0009, "PLL_CTRL with BYPASS clear");
+    endtask
+
+    // Write PLL_CTRL from link 0 and wait for the core if lock is lost
+    // The response can be lost to the core reset when the reference clock is fast.
+    static task automatic pll_write(input int value);
+      logic [31:0] response;
+      int result;
+      async_window = 1'b1;
+      cfg_post(0, request(1, TOP, T_PLL_CTRL, value));
+      cfg_wait(0, response, result);
+      if (result == 0 && response != request(1, TOP, T_PLL_CTRL, value))
+        error($sformatf("PLL_CTRL write %04h gave %08h", value, response));
+      for (int i = 0; i < 20 && up_now[0] === 1'b1; i++)
+        ref_cycles(1);
+      wait_up(400);
+      async_window = 1'b0;
     endtask
 
     static task automatic test_partner();
@@ -1127,6 +1159,409 @@ package noosa_tb_seq;
       wind_down("partner");
     endtask
 
+    // Tag of entry e in the pool run: bit 4 clear, distinct top bits
+    static function automatic int pool_tag(input int e);
+      return (((e * 37 + 5) % 32) << 5) | (e % 16);
+    endfunction
+
+    // Sum the packets of link l's open entries still inside the core
+    static function automatic int pool_in_core(input int l);
+      int n;
+      n = 0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (pc_state[l][e] != P_CLOSED)
+          n += conn_sent[l][pc_tag[l][e]] - conn_recv[l][pc_tag[l][e]];
+      return n;
+    endfunction
+
+    // Check FREE of slice l against the packets inside. With its output
+    // withheld, source l holds 9 packets in that egress (its reserved slot and
+    // the 8 shared ones), and every other packet inside is queued in slice l.
+    static task automatic check_pool(input int l, input int entries, input string where,
+                                      input bit exact = 1'b1);
+      int value;
+      int expected;
+      reg_read(l, l, R_FREE, value);
+      expected = BUFFERS - open_count(l) - (pool_in_core(l) - 9);
+      $display("%0.0f ns link %0d %s: FREE %0d, %0d packets inside, %0d credits out", $realtime, l,
+               where, value, pool_in_core(l), credit_total[l]);
+      if (exact ? value != expected : value < expected)
+        error($sformatf("link %0d: %s: FREE %0d, expected %0d", l, where, value, expected));
+      if (value < credit_total[l])
+        error($sformatf("link %0d: %s: FREE %0d below the %0d credits outstanding", l, where,
+                        value, credit_total[l]));
+
+      // Every closed entry keeps two buffers and an open one with nothing
+      // held keeps one, and lending must leave U at 2 or more.
+      if (exact) begin
+        int unpromised;
+        unpromised = value - credit_total[l];
+        for (int e = 0; e < entries; e++)
+          if (pc_state[l][e] == P_CLOSED)
+            unpromised -= 2;
+          else if (credit[l][pc_tag[l][e]] == 0 &&
+                   conn_sent[l][pc_tag[l][e]] == conn_recv[l][pc_tag[l][e]])
+            unpromised -= 1;
+        if (unpromised < 2)
+          error($sformatf("link %0d: %s: U is at most %0d", l, where, unpromised));
+      end
+    endtask
+
+    // Close entry e of link l with an EOC and wait until it has left
+    static task automatic pool_close(input int l, input int e);
+      pc_remaining[l][e] = 0;
+      pc_close[l][e] = 1'b1;
+      for (int i = 0; i < 3000 && pc_state[l][e] != P_CLOSED; i++)
+        cycles(1);
+      if (pc_state[l][e] != P_CLOSED)
+        error($sformatf("link %0d: entry %0d did not close", l, e));
+    endtask
+
+    static task automatic pool_drain(input int l);
+      bit busy;
+      busy = 1'b1;
+      for (int i = 0; i < 8000 && busy; i++) begin
+        busy = 1'b0;
+        for (int e = 0; e < ENTRIES; e++)
+          if (pc_state[l][e] != P_CLOSED &&
+              conn_recv[l][pc_tag[l][e]] != conn_sent[l][pc_tag[l][e]])
+            busy = 1'b1;
+        cycles(1);
+      end
+      if (busy)
+        for (int e = 0; e < ENTRIES; e++)
+          if (pc_state[l][e] != P_CLOSED &&
+              conn_recv[l][pc_tag[l][e]] != conn_sent[l][pc_tag[l][e]])
+            error($sformatf("link %0d: entry %0d delivered %0d of %0d packets", l, e,
+                            conn_recv[l][pc_tag[l][e]], conn_sent[l][pc_tag[l][e]]));
+    endtask
+
+    // Open every entry of link l toward output b, each after a refused open
+    // with the tag of the entry before; returns the number of entries
+    static task automatic pool_open_all(input int l, input int b, output int entries);
+      int status;
+      int value;
+
+      // an open may reuse the tag that closed entries keep from reset
+      open_entry(l, 0, 0, b, status);
+      if (status != 0)
+        error($sformatf("link %0d: open of entry 0 with tag 0 gave status %0d", l, status));
+      pc_enable[l][0] = 1'b0;
+      expect_read(l, l, 0, 16'h8000 | (b << 10), "CONN 0 open with tag 0");
+      pool_close(l, 0);
+      reg_read(l, l, 0, value);
+      if (value[15:14] != 2'b00)
+        error($sformatf("link %0d: CONN 0 reads %04h after its EOC left", l, value));
+
+      // the first entry that reads back closed after an open is beyond the table
+      entries = ENTRIES;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (e > 0) begin
+          reg_write(l, l, e, 16'h8000 | (b << 10) | pool_tag(e - 1), status);
+          if (status != 1) begin
+            reg_read(l, l, e, value);
+            if (status == 0 && value == 0 && e >= 8) begin
+              entries = e;
+              break;
+            end
+            error($sformatf("link %0d: open of entry %0d with the tag of entry %0d gave status %0d",
+                            l, e, e - 1, status));
+          end
+        end
+        open_entry(l, e, pool_tag(e), b, status);
+        pc_enable[l][e] = 1'b0;
+        reg_read(l, l, e, value);
+        if (status == 0 && value == 0 && e >= 8) begin
+          pc_state[l][e] = P_CLOSED;
+          tag_open[l][pool_tag(e)] = 1'b0;
+          conn_live[l][pool_tag(e)] = 1'b0;
+          entries = e;
+          break;
+        end
+        if (status != 0)
+          error($sformatf("link %0d: open of entry %0d gave status %0d", l, e, status));
+        if (value != (16'h8000 | (b << 10) | pool_tag(e)))
+          error($sformatf("link %0d: CONN %0d reads %04h after its open", l, e, value));
+      end
+    endtask
+
+    // Check that the scheduler took the backlogged entries of link l in turn
+    static function automatic void pool_rotation(input int l, input int b, input int count);
+      int previous;
+      int checked;
+      previous = -1;
+      checked = 0;
+      for (int k = 0; k < order_log[b].size(); k++) begin
+        int entry;
+        entry = -1;
+        for (int e = 0; e < count; e++)
+          if (order_log[b][k] == l * TAGS + pc_tag[l][e])
+            entry = e;
+        if (entry < 0)
+          continue;
+        if (k >= 24 && k < 200 && previous >= 0) begin
+          checked++;
+          if (entry != (previous + 1) % count)
+            error($sformatf("link %0d: output %0d took entry %0d after entry %0d, not in turn", l,
+                            b, entry, previous));
+        end
+        previous = entry;
+      end
+      if (checked < 100)
+        error($sformatf("link %0d: only %0d packets for the round robin check", l, checked));
+    endfunction
+
+    // Fill slice l's pool toward withheld output b, with a stream to output s
+    static task automatic pool_fill(input int l, input int b, input int s, input int entries);
+      int status;
+      logic [31:0] response;
+      int result;
+      int last;
+      int stream;
+      last = entries - 1;
+      stream = entries - 2;
+
+      // the stream entry goes to output s, the last entry stays closed
+      pool_close(l, stream);
+      pool_close(l, last);
+      open_entry(l, stream, pool_tag(stream), s, status);
+      if (status != 0)
+        error($sformatf("link %0d: open of entry %0d gave status %0d", l, stream, status));
+      pc_enable[l][stream] = 1'b0;
+
+      // fill the queues toward the withheld output, as far as lending allows
+      withhold[b] = 1'b1;
+      for (int e = 0; e < stream; e++)
+        pc_enable[l][e] = 1'b1;
+      mode[l] = M_FULL;
+      pick[l] = PICK_CREDIT;
+      cycles(1500);
+      check_pool(l, entries, "queues full");
+
+      // one more open still gets its reserved credit and its buffers
+      open_entry(l, last, 0, s, status);
+      if (status != 0)
+        error($sformatf("link %0d: open of entry %0d at a full pool gave status %0d", l, last,
+                        status));
+      pc_remaining[l][last] = 1;
+      for (int i = 0; i < 300 && conn_recv[l][0] == 0; i++)
+        cycles(1);
+      if (conn_recv[l][0] != 1)
+        error($sformatf("link %0d: entry %0d delivered %0d packets at a full pool", l, last,
+                        conn_recv[l][0]));
+      cycles(20);
+      check_pool(l, entries, "after one more open");
+
+      // a response waits in egress b while other responses pass on the bus
+      cfg_post(b, request(2, b, R_STATUS, 0));
+
+      // a partner reset with every queue full gives those queues no credit
+      down_cycles[l] = 20;
+      down_request[l] = 1'b1;
+      cycles(150);
+      for (int e = 0; e < stream; e++)
+        if (credit[l][pool_tag(e)] != 0)
+          error($sformatf("link %0d: full entry %0d got %0d credits after a partner reset", l, e,
+                          credit[l][pool_tag(e)]));
+      check_pool(l, entries, "after a partner reset");
+
+      // a short release frees the oldest buffers, the refill takes them back,
+      // and then a burst of the stream needs buffers that nothing has freed
+      withhold[b] = 1'b0;
+      cycles(60);
+      withhold[b] = 1'b1;
+      cycles(300);
+      pc_enable[l][stream] = 1'b1;
+      cycles(150);
+      pc_enable[l][stream] = 1'b0;
+
+      // the pool turns over with the output open, then fills again
+      order_log[b].delete();
+      order_log_on[b] = 1'b1;
+      withhold[b] = 1'b0;
+      cfg_wait(b, response, result);
+      if (result != 0 || response != request(2, b, R_STATUS, b << 4))
+        error($sformatf("link %0d: STATUS read held behind a withheld output gave %08h", b,
+                        response));
+      cycles(700);
+      order_log_on[b] = 1'b0;
+      pool_rotation(l, b, stream);
+      withhold[b] = 1'b1;
+      cycles(800);
+      check_pool(l, entries, "refilled");
+
+      // opens and closes between the enqueue writes of a stream, pool full
+      pc_enable[l][stream] = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        gap[l] = k % 3;
+        pool_close(l, last);
+        open_entry(l, last, (k % 2) ? 0 : pool_tag(last), s, status);
+        if (status != 0)
+          error($sformatf("link %0d: reopen %0d of entry %0d gave status %0d", l, k, last,
+                          status));
+        pc_remaining[l][last] = k % 4;
+        cycles(k % 5);
+      end
+      gap[l] = 0;
+      // packets on their way to output s are not queued
+      check_pool(l, entries, "after the reopens", 1'b0);
+
+      // partner resets just after word 1, with the queues moving
+      withhold[b] = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        cycles(80 + 17 * k);
+        down_after_word1[l] = 1'b1;
+        down_cycles[l] = 8 + 5 * k;
+        down_request[l] = 1'b1;
+        for (int i = 0; i < 200 && down_request[l]; i++)
+          cycles(1);
+        down_after_word1[l] = 1'b0;
+      end
+      mode[l] = M_OFF;
+      pool_drain(l);
+      for (int e = 0; e < entries; e++)
+        if (pc_state[l][e] != P_CLOSED)
+          pool_close(l, e);
+    endtask
+
+    // Reopen link l's entries idle, sixteen at a time: each gets every credit
+    // again after a partner reset, and after its own EOC and a reopen
+    static task automatic pool_reopen(input int l, input int entries);
+      int status;
+      mode[l] = M_FULL;
+      for (int g = 0; g < entries; g += 16) begin
+        int count;
+        count = (entries - g < 16) ? entries - g : 16;
+        for (int e = g; e < g + count; e++) begin
+          open_entry(l, e, pc_tag[l][e], (l + 1 + e) % LINKS, status);
+          if (status != 0)
+            error($sformatf("link %0d: open of idle entry %0d gave status %0d", l, e, status));
+          pc_enable[l][e] = 1'b0;
+          reg_write(l, l, e, 16'h8000 | (pc_tag[l][e] ^ 16'h0010), status);
+          if (status != 1)
+            error($sformatf("link %0d: open of open entry %0d gave status %0d", l, e, status));
+        end
+        cycles(100);
+        for (int e = g; e < g + count; e++)
+          if (credit[l][pc_tag[l][e]] != HELD_MAX)
+            error($sformatf("link %0d: idle entry %0d holds %0d credits, expected %0d", l, e,
+                            credit[l][pc_tag[l][e]], HELD_MAX));
+
+        // a partner reset gives every idle entry all its credits again
+        down_cycles[l] = 15;
+        down_request[l] = 1'b1;
+        for (int i = 0; i < 100 && (down_request[l] || !partner_is_up[l]); i++)
+          cycles(1);
+        cycles(CONFIG_CREDIT_DELAY + 24 * count + 40);
+        for (int e = g; e < g + count; e++)
+          if (credit[l][pc_tag[l][e]] != HELD_MAX)
+            error($sformatf("link %0d: idle entry %0d holds %0d credits after a partner reset", l,
+                            e, credit[l][pc_tag[l][e]]));
+
+        // an EOC gives up every credit, so a reopened idle entry gets all of them
+        for (int e = g; e < g + count; e++) begin
+          int tag;
+          tag = pc_tag[l][e];
+          pool_close(l, e);
+          open_entry(l, e, tag, (l + 2 + e) % LINKS, status);
+          if (status != 0)
+            error($sformatf("link %0d: reopen of entry %0d gave status %0d", l, e, status));
+          pc_enable[l][e] = 1'b0;
+          cycles(40);
+          if (credit[l][tag] != HELD_MAX)
+            error($sformatf("link %0d: reopened idle entry %0d holds %0d credits, expected %0d", l,
+                            e, credit[l][tag], HELD_MAX));
+        end
+        for (int e = g; e < g + count; e++) begin
+          pc_enable[l][e] = 1'b1;
+          pc_remaining[l][e] = e % 2;
+          pool_close(l, e);
+        end
+      end
+
+      // every entry idle at once: lending stops with U from 2 to 4, and the
+      // open order moves the held counts across the stages of the sum
+      for (int start = 0; start < 8; start += 7) begin
+        pool_idle_all(l, entries, start);
+      end
+    endtask
+
+    // Open every entry of link l idle from entry start on and check U
+    static task automatic pool_idle_all(input int l, input int entries, input int start);
+      int status;
+      for (int k = 0; k < entries; k++) begin
+        int e;
+        e = (start + k) % entries;
+        open_entry(l, e, pc_tag[l][e], (l + 3 + e) % LINKS, status);
+        if (status != 0)
+          error($sformatf("link %0d: open of idle entry %0d gave status %0d", l, e, status));
+        pc_enable[l][e] = 1'b0;
+      end
+      cycles(200);
+      begin
+        int value;
+        int unpromised;
+        bit below_max;
+        reg_read(l, l, R_FREE, value);
+        unpromised = value - credit_total[l];
+        below_max = 1'b0;
+        for (int e = 0; e < entries; e++) begin
+          if (credit[l][pc_tag[l][e]] == 0)
+            unpromised -= 1;
+          if (credit[l][pc_tag[l][e]] < HELD_MAX)
+            below_max = 1'b1;
+        end
+        $display("%0.0f ns link %0d every entry idle: FREE %0d, %0d credits out, U %0d", $realtime,
+                 l, value, credit_total[l], unpromised);
+        if (value != BUFFERS - entries)
+          error($sformatf("link %0d: FREE %0d with %0d idle entries", l, value, entries));
+        if (unpromised < 2 || (below_max && unpromised > 4))
+          error($sformatf("link %0d: lending to idle entries stopped with U at %0d", l,
+                          unpromised));
+      end
+      for (int e = 0; e < entries; e++)
+        pool_close(l, e);
+    endtask
+
+    static task automatic test_pool();
+      int entries [LINKS];
+      watchdog_ns = 60000.0;
+      power_on(60.0);
+
+      // every entry refuses a tag in use and opens with its own
+      $display("%0.0f ns every entry refuses a tag in use and opens with its own", $realtime);
+      for (int l = 0; l < LINKS; l++)
+        fork
+          automatic int n = l;
+          pool_open_all(n, (n + 4) % LINKS, entries[n]);
+        join_none
+      wait fork;
+      $display("%0.0f ns %0d entries per slice", $realtime, entries[0]);
+
+      // fill each pool toward a withheld output, four slices at a time
+      for (int half = 0; half < 2; half++) begin
+        $display("%0.0f ns fill the pools of slices %0d to %0d", $realtime, 4 * half,
+                 4 * half + 3);
+        for (int l = 4 * half; l < 4 * half + 4; l++)
+          fork
+            automatic int n = l;
+            pool_fill(n, (n + 4) % LINKS, 4 * half + (n + 1) % 4, entries[n]);
+          join_none
+        wait fork;
+      end
+
+      // an EOC gives up every credit, so each reopened idle entry gets all of them
+      $display("%0.0f ns an EOC gives up every credit, so each reopened idle entry gets all of them",
+               $realtime);
+      for (int l = 0; l < LINKS; l++)
+        fork
+          automatic int n = l;
+          pool_reopen(n, entries[n]);
+        join_none
+      wait fork;
+      wind_down("pool");
+    endtask
+
     static task automatic run(input string test);
       case (test)
         "workload": test_workload();
@@ -1140,6 +1575,7 @@ package noosa_tb_seq;
         "reset_soft": test_reset_soft();
         "reset_lock": test_reset_lock();
         "partner": test_partner();
+        "pool": test_pool();
         default: error($sformatf("unknown test %s", test));
       endcase
       cycles(20);
