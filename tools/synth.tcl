@@ -1,10 +1,8 @@
 # Synthesis with gatesyn
-#
-# gatesyn tools/synth.tcl top=T files=LIST libs=LIST sdc=FILE out=NET [lef=LIST] [dont_use=LIST]
-#   [params=NAME=VALUE,..] [reset=PORT] [keep=MODULES] [reports=DIR] [threads=N] [leak_price=K]
 
-# Read the words
-array set arg {lef {} dont_use {} params {} reset {} keep {} reports {} threads 8 leak_price 0.04 stages {}}
+# Read the words: top, files, libs, sdc and out, and optionally dont_use, params, reset, keep,
+# reports and threads
+array set arg {dont_use {} params {} reset {} keep {} reports {} threads 8}
 foreach word $argv {
     set at [string first = $word]
     set arg([string range $word 0 [expr {$at - 1}]]) [string range $word [expr {$at + 1}] end]
@@ -19,9 +17,6 @@ set_thread_count $arg(threads)
 
 # Read the cell libraries
 read_liberty {*}$arg(libs)
-if {[llength $arg(lef)]} {
-    read_lef {*}$arg(lef)
-}
 set_dont_use $arg(dont_use)
 set_tie_cells -per_port
 
@@ -43,15 +38,10 @@ if {$arg(keep) ne ""} {
     set_keep_hierarchy {*}$arg(keep)
 }
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_layout_estimate -figures [list leak_price $arg(leak_price)]
 
 # Constrain and build
 read_sdc -read_dir /opt/signoff $arg(sdc)
-if {$arg(stages) ne ""} {
-    synthesize -stages $arg(stages)
-} else {
-    synthesize
-}
+synthesize
 
 # Report and write
 report_results
