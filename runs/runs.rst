@@ -1,0 +1,78 @@
+======
+Runs
+======
+
+Each run that decided something has a record of its own beside this table.
+Timing is at the slow corner with the 5% derates, 10% on the memories and
+35 ps of setup uncertainty. Hold is at the slow corner up to placement, and
+at both corners from the clock tree on. Slack before the clock tree is with
+ideal clocks. Area is that of the cells, taps and memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 10 10 14 9 8 17
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001-slice-synth
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 5,985.7 (synthesis)
+   * - 002-slice-place
+     - placement
+     - +78.8
+     - 0
+     - +8.5
+     - 0
+     - n/a
+     - 6,603 (50.3%)
+   * - 003-slice-early
+     - early sign-off of 002
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 004-slice-place-budgets
+     - placement
+     - +35.8
+     - 0
+     - +8.7
+     - not kept
+     - n/a
+     - not kept
+   * - 005-slice-connections32
+     - placement
+     - +33.7
+     - 0
+     - +7.3
+     - 0
+     - n/a
+     - 7,455.3 (50.2%)
+   * - 006-slice-place
+     - placement
+     - +34.3
+     - 0
+     - +8.4
+     - 0
+     - n/a
+     - 7,492.3 (47.9%)
+   * - 007-slice-route
+     - routing, sign-off
+     - +14.0
+     - 0
+     - +7.0 (fast)
+     - 2
+     - 0
+     - 7,820.1 (50.0%)
