@@ -61,5 +61,6 @@ slice's own M6 pins with ideal supplies, so the top's share is not in it;
 activity comes from a run without cell delays, so glitch power is left out.
 The four surviving mutants are a clock gate's test enable, which acts only
 in test mode, a guard that no response can reach while a tail is pending,
-a list slot that is equivalent, and a reset of a closed entry's destination
-that no read after reset shows before an open overwrites it.
+a list slot that is equivalent, and the loss of the reset of the entries'
+destinations, which leaves the simulator's own start value of 0, so that the
+read of every entry after reset cannot tell it apart.
