@@ -89,6 +89,17 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_pins u_pll/LOCK]
 set_false_path -hold -from [get_pins u_pll/LOCK]
 
+if {$mode eq "shift"} {
+    # Both test clock multiplexers pass scan_clk alone here. ref_clk still reaches the reference
+    # registers through a consensus term of its multiplexer, which test_mode = 1 holds still, so
+    # the two clocks never meet at a register.
+    set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks ref_clk]
+
+    # test_mode = 1 takes the soft reset out of the core reset clear, so the soft reset register,
+    # which shifts like every other, never reaches the core reset synchronizer here.
+    set_false_path -from [get_cells u_clkrst.soft_reset_active*] -to [get_cells u_clkrst.u_core_reset_sync.*]
+}
+
 if {$mode eq "func"} {
     # Bound the requests from the core domain to one core period into the reference synchronizers,
     # instead of a clock group, so that a path left unsynchronized still fails.
@@ -109,6 +120,22 @@ if {$mode eq "func"} {
     # The control copy back into the core domain is loaded only while no write is in flight.
     set_max_delay 1111 -ignore_clock_latency -from $ref_control -to [get_cells u_clkrst.pll_ctrl*]
     set_false_path -hold -from $ref_control -to [get_cells u_clkrst.pll_ctrl*]
+
+    # Scan chain 16 passes through the reference-domain flops behind its first flop. The scan
+    # inputs exist only after the flops are swapped in the layout.
+    set core_scan_inputs [get_pins -quiet -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == SI"]
+    set ref_scan_inputs [get_pins -quiet -of_objects [all_registers -clock ref_clk -edge_triggered] -filter "lib_pin_name == SI"]
+    if {[llength $ref_scan_inputs]} {
+        # Bound the chain's step from the core domain into the reference flops like the other
+        # crossings. It carries data only in shift, where both domains run on scan_clk, because
+        # scan_en = 0 leaves every scan input unselected here.
+        set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $ref_scan_inputs
+        set_false_path -hold -from [get_clocks core_clk] -to $ref_scan_inputs
+
+        # Bound the chain's step from the last reference flop back into the core domain the same way.
+        set_max_delay 1111 -ignore_clock_latency -from [get_clocks ref_clk] -to $core_scan_inputs
+        set_false_path -hold -from [get_clocks ref_clk] -to $core_scan_inputs
+    }
 
     # The soft reset from the reference domain asserts the core reset synchronizer asynchronously.
     set core_reset_sync [get_cells u_clkrst.u_core_reset_sync.*]

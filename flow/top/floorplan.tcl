@@ -96,9 +96,12 @@ for {set i 0} {$i < 4} {incr i} {
     lappend slice_x [snap_up [expr {$core_x0 + $west_column + $i * ($slice_width + $channel)}] $pitch_x]
 }
 set core_x1 [snap_up [expr {[lindex $slice_x 3] + $slice_width}] $site_width]
-set spine_y0 [expr {$core_y0 + $slice_height}]
+# A strip of six rows along the north and south edges holds the link ports' buffers and their
+# hold cells, between the die edge and the slices' outer edges.
+set port_strip [expr {6 * $row_height}]
+set spine_y0 [expr {$core_y0 + $port_strip + $slice_height}]
 set spine_y1 [expr {$spine_y0 + $spine_height}]
-set core_y1 [expr {$spine_y1 + $slice_height}]
+set core_y1 [expr {$spine_y1 + $slice_height + $port_strip}]
 set die_x1 [expr {$core_x1 + $margin}]
 set die_y1 [expr {$core_y1 + $margin}]
 puts "floorplan: die [format %.3f $die_x1] x [format %.3f $die_y1] um, core [format %.3f [expr {$core_x1 - $core_x0}]] x [format %.3f [expr {$core_y1 - $core_y0}]] um"
@@ -123,7 +126,7 @@ for {set i 0} {$i < 8} {incr i} {
         set y $spine_y1
         set orient R0
     } else {
-        set y $core_y0
+        set y [expr {$core_y0 + $port_strip}]
         set orient MX
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -140,17 +143,19 @@ set halo_box [list [expr {$pll_x - $halo}] [expr {$pll_y - $halo}] \
     [expr {$pll_x + $pll_width + $halo}] [expr {$pll_y + $pll_height + $halo}]]
 puts "floorplan: [$pll getName] at [format %.3f $pll_x] [format %.3f $pll_y], halo [lmap v $halo_box {format %.3f $v}]"
 
-# Remove the rows from the PLL and its halo, keeping the pieces east of it
+# Remove the rows from the PLL and its halo, and 1 um beyond, keeping the pieces east of it
+# The extra micron keeps the pins of the cells at the halo's edge, and their vias, out of it.
 # Pieces west of the halo are too short for a tap and are dropped.
 lassign $halo_box halo_x0 halo_y0 halo_x1 halo_y1
+set clear 1.0
 foreach row [$block getRows] {
     lassign [box_um [$row getBBox]] row_x0 row_y0 row_x1 row_y1
-    if {$row_y1 <= $halo_y0 || $row_y0 >= $halo_y1} continue
+    if {$row_y1 <= $halo_y0 - $clear || $row_y0 >= $halo_y1 + $clear} continue
     set row_site [$row getSite]
     set orient [$row getOrient]
     set name [$row getName]
     odb::dbRow_destroy $row
-    set east_x [snap_up $halo_x1 $site_width]
+    set east_x [snap_up [expr {$halo_x1 + $clear}] $site_width]
     set sites [expr {int(round(($row_x1 - $east_x) / $site_width))}]
     if {$sites > 0} {
         odb::dbRow_create $block $name $row_site [expr {round($east_x * $dbu)}] [expr {round($row_y0 * $dbu)}] \
@@ -163,7 +168,8 @@ foreach row [$block getRows] {
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.08 -halo_width_y 0.54 -row_min_width 14
 
-# Block placement over the slice rows, channels included, and over the PLL and its halo
+# Block placement over the slice rows, channels included, and over the PLL and its halo;
+# the port strips stay open
 proc hard_blockage {block box} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
@@ -171,9 +177,10 @@ proc hard_blockage {block box} {
 }
 set row_x0 [lindex $slice_x 0]
 set row_x1 [expr {[lindex $slice_x 3] + $slice_width}]
-hard_blockage $block [list $row_x0 $spine_y1 $row_x1 $core_y1]
-hard_blockage $block [list $row_x0 $core_y0 $row_x1 $spine_y0]
-hard_blockage $block $halo_box
+hard_blockage $block [list $row_x0 $spine_y1 $row_x1 [expr {$core_y1 - $port_strip}]]
+hard_blockage $block [list $row_x0 [expr {$core_y0 + $port_strip}] $row_x1 $spine_y0]
+hard_blockage $block [list [expr {$halo_x0 - $clear}] [expr {$halo_y0 - $clear}] \
+    [expr {$halo_x1 + $clear}] [expr {$halo_y1 + $clear}]]
 
 # Keep signal wires below M6 out of the halo, but for a corridor to the PLL's own pins
 set pin_ys {}
@@ -189,9 +196,12 @@ set keepout [list \
     [list $halo_x0 $halo_y0 $pll_x1 $halo_y1] \
     [list $pll_x1 $halo_y0 $halo_x1 $corridor_y0] \
     [list $pll_x1 $corridor_y1 $halo_x1 $halo_y1]]
+# The corridor is open on M5 alone: the PLL's pins are reached from M6 straight above them,
+# and an M4 corridor drew a net of the clock multiplexers through the halo.
 foreach layer {M1 M2 M3 M4 M5} {
     set tech_layer [$tech findLayer $layer]
-    foreach box $keepout {
+    set boxes [expr {$layer eq "M5" ? $keepout : [list $halo_box]}]
+    foreach box $boxes {
         lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
         odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1
     }
@@ -264,7 +274,7 @@ if {[llength $muxes] != 2} {
 }
 lassign [box_um [[$pll findITerm CLK_OUT] getBBox]] - clock_y0 - clock_y1
 set mux_y [expr {floor(($clock_y0 + $clock_y1) / 2 / $row_height) * $row_height}]
-set mux_x [snap_up [expr {$halo_x1 + 1.0}] $site_width]
+set mux_x [snap_up [expr {$halo_x1 + $clear + 1.0}] $site_width]
 foreach entry [lsort -index 0 $muxes] {
     set inst [lindex $entry 2]
     set row_orient R0

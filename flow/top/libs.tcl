@@ -5,12 +5,21 @@ set build $::env(TOP_BUILD)
 set slice_views $::env(TOP_SLICE_VIEWS)
 set pll_views $::env(TOP_PLL_VIEWS)
 
-# Read the slow-corner timing views, the slices' and the PLL's last
-foreach lib $::env(SS_LIBS) {
-    read_liberty $lib
+# Read the slow-corner timing views, the slices' and the PLL's last, and the fast corner's
+# where a stage asks for both
+if {[info exists corners] && $corners eq {slow fast}} {
+    define_corners slow fast
+    foreach lib [concat $::env(SS_LIBS) $slice_views/noosa_slice_ss.lib $pll_views/noosa_pll_ss.lib] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FF_LIBS) $slice_views/noosa_slice_ff.lib $pll_views/noosa_pll_ff.lib] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(SS_LIBS) $slice_views/noosa_slice_ss.lib $pll_views/noosa_pll_ss.lib] {
+        read_liberty $lib
+    }
 }
-read_liberty $slice_views/noosa_slice_ss.lib
-read_liberty $pll_views/noosa_pll_ss.lib
 
 # Read the layout views, unless a database brings them
 proc read_top_lefs {platform} {

@@ -55,6 +55,9 @@ SPINE = [
 # the uncertainty, an output's clock-to-pin what it may take before the top's share.
 PERIOD = 1111.0
 UNCERTAINTY = 35.0
+# In func the scan ports leave the slice about 120 ps and the top the path from its west edge
+# to the far slices on top of its own half period at the pins.
+SCAN_SHARE = 0.86
 TOP_SHARE = {
     "rx_valid": 485, "rx_data": 485, "rx_ctrl": 485, "tx_credit": 485, "partner_up": 485,
     "rx_credit": 485, "rx_credit_tag": 485, "tx_valid": 485, "tx_data": 485, "tx_ctrl": 485, "up": 485,
@@ -64,7 +67,7 @@ TOP_SHARE = {
     "gnt_valid": 500, "gnt_dest": 500, "avail": 500, "cfg_up_ack": 500, "rst_n": 500,
     "cfg_sel": 600, "cfg_we": 600, "cfg_addr": 600, "cfg_wdata": 600, "cfg_rsp_valid": 600,
     "cfg_rsp_data": 600, "slice_id": 600,
-    "scan_in": PERIOD / 2, "scan_out": PERIOD / 2, "scan_en": 500,
+    "scan_in": SCAN_SHARE * PERIOD, "scan_out": SCAN_SHARE * PERIOD, "scan_en": 500,
 }
 GATED_BY_PORT_EN = ("rx_credit", "tx_valid", "up")
 PORT_EN_DELAY = 191
