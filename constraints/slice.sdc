@@ -92,15 +92,18 @@ set_input_delay {*}$outside -min 0 $config_inputs
 # Scan ports
 # In shift they take half the period plus the top's 600 ps from its west edge. In functional
 # mode, and in synthesis and layout, scan_en holds every scan input unselected and scan_out
-# carries no function, so there they take half the period alone, the least that the port
-# limits allow.
-set scan_delay [expr {$slice_period / 2}]
+# carries no function. There a scan input keeps 120 ps inside the slice and a scan output
+# 276 ps, because the top's half of the period must carry them between the west edge and the
+# farthest slice.
+set scan_in_delay [expr {$slice_period - 35 - 120}]
+set scan_out_delay [expr {$slice_period - 35 - 276}]
 if {$slice_mode eq "shift"} {
-    set scan_delay [expr {$slice_period / 2 + 600}]
+    set scan_in_delay [expr {$slice_period / 2 + 600}]
+    set scan_out_delay $scan_in_delay
 }
-set_input_delay {*}$outside -max $scan_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $scan_in_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_out_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Test inputs are free in synthesis and layout only

@@ -17,11 +17,7 @@ $(SLICE_VIEWS_KEY): FORCE
 
 # view_session: corner; each corner is written in a session of its own
 define view_session
-	@mkdir -p $(SLICE_BUILD)/logs
-	@echo "views: corner $(1), log $(SLICE_BUILD)/logs/views_$(1).log"
-	@SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC) VIEW_CORNER=$(1) VIEW_LIBS="$(SLICE_VIEW_LIBS_$(1))" \
-	  $(LAYPNR) -log $(SLICE_BUILD)/logs/views_$(1).log $(SLICE_FLOW)/views.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(SLICE_BUILD)/logs/views_$(1).log; exit 1; }
+	$(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_$(1).log,SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC) VIEW_CORNER=$(1) VIEW_LIBS="$(SLICE_VIEW_LIBS_$(1))")
 	@grep '^views:' $(SLICE_BUILD)/logs/views_$(1).log
 endef
 
