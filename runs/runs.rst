@@ -76,3 +76,67 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 2
      - 0
      - 7,820.1 (50.0%)
+   * - 008-slice-signoff
+     - sign-off (SIGNOFF PASS)
+     - +17.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 16,188 die (50.0%)
+   * - top-01-floorplan-grid
+     - power grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - die 517.9 x 295.4 um
+   * - top-02-early-constraints
+     - early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-03-place-budgets
+     - placement (planned slice abstract)
+     - -318.3 (+36.4 without the scan pins)
+     - -6,859
+     - -7.2
+     - 0 (trial global route)
+     - not run
+     - die 510.5 x 299.4 um
+   * - top-04-slice-views
+     - slice views (LEF, slow, typical and fast Liberty)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-05-scan-clock
+     - clock tree and repair
+     - -91.0 (scan pins only)
+     - not read
+     - +12.3
+     - n/a
+     - n/a
+     - not read
+   * - top-06-route
+     - routing, port strips
+     - -8.7 (one scan input)
+     - -8.7
+     - +13.1
+     - 0
+     - 0
+     - 134,141 (76%)
+   * - top-07-signoff-timing
+     - routing, GDS, sign-off timing
+     - -8.3 (one scan input)
+     - -8.3
+     - +12.7
+     - 0
+     - 0
+     - 134,148 (76%)

@@ -13,8 +13,8 @@ LOGS = "build/ci"
 # flow through placement with the checks that read its result. Steps of a group run in order.
 FUNCTION = [
     ("lock", "signoff lock"),
-    ("slice function", "signoff run signoff/slice.toml --only lock,design,bench,mutants -j 8 --out build/ci/slice_function"),
-    ("top function", "signoff run signoff/top.toml --only lock,design,bench,mutants -j 8 --out build/ci/top_function"),
+    ("slice function", "signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/slice_function"),
+    ("top function", "signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top_function"),
 ]
 FLOW = [
     ("slice placement", "make place-slice THREADS=6"),
