@@ -102,7 +102,9 @@ if {$slice_mode eq "shift"} {
     set scan_out_delay $scan_in_delay
 }
 set_input_delay {*}$outside -max $scan_in_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# The top's port buffer and wire from its west edge give a scan input at least 30 ps, which
+# the slice takes as its hold budget, since its first chain flop stands next to the pin.
+set_input_delay {*}$outside -min 30 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_out_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

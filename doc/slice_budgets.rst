@@ -150,8 +150,16 @@ gets a buffer tree and the shift paths get hold repair.
 
 In mode ``shift`` the scan ports take half of the 10,000 ps period plus the
 top's 600 ps from its west edge, 5,600 ps, which leaves the slice 4,365 ps.
-In mode ``func`` no scan path carries data, and the scan ports take half of
-the 1,111 ps period, the least that their port entries allow.
+In mode ``func``, and in synthesis and layout, no scan path carries data, but
+the top's half of the 1,111 ps period must still carry a scan signal between
+its west edge and the farthest slice, about 450 um. The slice therefore keeps
+only 120 ps of a scan input (input delay 1,111 - 35 - 120 = 956 ps) and 276 ps
+of a scan output (output delay 800 ps). The first flop of each chain stands
+next to its pin, so a scan input takes 30 ps from the top's port buffer and
+wire as its minimum delay, in every mode; the top's own timing holds that
+path to the slice view's hold requirement. The routed top of the trial run
+that set these shares had +33.5 ps on its worst scan input and +1.9 ps on its
+worst scan output in the flow's own timing.
 
 
 Measured figures

@@ -41,9 +41,10 @@ input_ns = [0.0, 0.500]
 name = ["cfg_sel", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_rsp_valid", "cfg_rsp_data*", "slice_id*"]
 input_ns = [0.0, 0.600]
 
+# A scan input takes at least 30 ps from the top's buffer and wire as its hold budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_pct = [0.0, 50.0]
+input_pct = [3.0, 50.0]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
