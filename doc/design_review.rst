@@ -8,8 +8,8 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each fault below was shown with
 a failing case, and the plan was fixed before the specification was written.
 The tests named are runs of the top-level testbench (``+test=NAME``) or
-checks of the project's own scripts and of sign-off. Run names are the planned
-ones.
+checks of the project's own scripts and of sign-off. Where no run checks a
+case, the table says so.
 
 
 Plan review
@@ -45,8 +45,9 @@ Plan review
      - ``port_en``, taken from the core reset synchronizer's asynchronously
        asserted output, gates ``up``, ``rx_credit`` and ``tx_valid`` with one
        AND gate each.
-     - ``lockloss``, ``resets`` (outputs low with the PLL model unlocked and
-       after lock loss), four-state reset simulation
+     - ``reset_pin`` (``rst_n`` released before lock, outputs low 0.5 ns
+       after ``rst_n`` falls), ``reset_lock`` (outputs low 0.5 ns after lock
+       is lost and until it returns), four-state reset simulation
    * - R3
      - A soft reset or loss of lock clears the egress credit count while the
        partner keeps running. An idle link whose partner holds no packet
@@ -55,8 +56,10 @@ Plan review
      - serious
      - ``link<n>_up`` and ``link<n>_partner_up`` with stated credit clearing
        on both sides, and a core reset closes every connection.
-     - ``resets``, ``lockloss`` (reopened connections reach full rate, partner
-       model checks its credit bounds, access in the first cycle after reset)
+     - ``reset_pin``, ``reset_soft``, ``reset_lock`` (reopened connections
+       reach full rate, every transmit credit given is used, requests waiting
+       for the first cycle after reset are answered), ``partner``, and the
+       partner model's credit bounds in every run
    * - R4
      - ``LOCK`` and the soft reset request asserted the core reset
        synchronizer while the reference-domain registers shifted scan data,
@@ -76,8 +79,8 @@ Plan review
      - The partner closes a tag with an EOC packet that gives up its unspent
        credits, the tag's buffers are freed when the EOC leaves, and a packet
        dropped on an open tag returns its credit.
-     - ``churn`` (hundreds of opens and closes under traffic, ``FREE`` back
-       at 512), ``badpkt``
+     - ``churn`` (320 opens and closes under traffic, ``FREE`` back at 512),
+       ``errors`` (dropped packets on an open tag return their credits)
    * - R6
      - With no slice M6 in the band nearest the spine, one SRAM per column was
        fed only down M5 from 44 um away. A 256x64 bank at 2.0 mW dropped
@@ -94,16 +97,17 @@ Plan review
      - moderate
      - The control bytes are fixed as kind, length and 10-bit tag, which the
        link entry holds, and the ingress drops other forms.
-     - ``workload`` (transmitted control bytes against received ones, every
-       kind and length), ``badpkt``
+     - every run (control bytes of each transmitted packet against its word
+       0), ``errors`` (every kind and length transmitted, malformed and
+       unknown packets dropped and counted)
    * - R8
      - Four requests issued back to back for one idle output waited 5 and 6
        cycles for the third and fourth grant, since a source is granted only
        every second cycle.
      - moderate
      - The scheduler issues at most one request every two cycles.
-     - testbench assertion of request to grant at most 4 cycles, in every run
-       without contention
+     - no bench run yet. The testbench has no request to grant assertion,
+       and ``uniform`` checks only the latency limit without contention.
    * - R9
      - The link ports were timed on ``core_clk`` with 445 ps budgets, but the
        link layers got no clock from the core.
@@ -120,8 +124,9 @@ Plan review
      - Figures corrected. 7 slots are needed of the 9 that one source can
        use, insertion delay is about 510 ps with derate against 595 ps, and
        the multiplexers stand in the spine east of the halo.
-     - ``hotspot`` (one source streaming to one output at full rate),
-       insertion delay from the project's clock script
+     - ``reset_pin``, ``reset_soft``, ``reset_lock`` (every source streaming
+       to one output at full rate), insertion delay from the project's clock
+       script
 
 Cases that were worked and held: the 512-buffer split at 32 connections, the
 reset order between top and slices, pin counts on every edge, M6 tracks for
@@ -152,7 +157,10 @@ Second review of the plan
        credit, and issues fresh credits after ``partner_up`` rises. The plan
        had a sweep of one entry per cycle, and the RTL clears every entry at
        each edge.
-     - ``resets`` (partner reset alone in mid-traffic), ``review``
+     - ``partner`` (an idle tag with every credit issued gets all of them
+       again after a partner reset and then carries 50 packets, and one
+       partner resets in mid-traffic while the others run), ``pool`` (every
+       idle entry gets all its credits again after a partner reset)
    * - S2
      - Only one end of a link resets in the middle of a packet. The other end
        keeps its word count, so every later packet is framed one word off.
@@ -160,8 +168,10 @@ Second review of the plan
      - Both ends clear their word counts while ``up`` or ``partner_up`` is
        low, and the egress resends whole any packet whose word 1 was not
        sent.
-     - ``resets``, ``review`` (partner reset between word 0 and word 1, in
-       each direction)
+     - ``partner`` (partner reset between word 0 and word 1 in each
+       direction, and a word 1 in the cycle ``partner_up`` falls),
+       ``reset_soft`` (soft reset with a receive packet cut after word 0 and
+       a transmit packet cut), with every later packet checked word by word
    * - S3
      - A soft reset cuts ``up``, ``rx_credit`` and ``tx_valid`` at an
        asynchronous instant while the partner is still running, so the
@@ -170,8 +180,10 @@ Second review of the plan
      - The soft reset first drops ``port_en`` synchronously through the
        ``link_quiesce`` register, and sends the reset request 4 core cycles
        later.
-     - ``resets`` (soft reset in mid-traffic, partner model checks every
-       handshake), ``review``
+     - ``reset_soft`` (soft reset idle and in mid-traffic, ``up``,
+       ``rx_credit`` and ``tx_valid`` must fall at a ``link<n>_clk`` rising
+       edge, partner model checks every handshake). The 4-cycle lead of
+       ``port_en`` over the reset request is not measured.
    * - S4
      - A write that meets a read on the same bank pair was moved to a new
        buffer in the other pair, but the queue's last link entry already
@@ -181,7 +193,9 @@ Second review of the plan
      - The access schedule always writes the queue's tail buffer, both words
        and the link entry in one cycle, at most one cycle late when a read of
        the same pair takes that cycle.
-     - ``uniform``, ``hotspot`` (reads and writes on one pair), ``review``
+     - no bench run yet. ``uniform`` and ``hotspot`` carry traffic in which
+       the case can arise and check every packet, but the testbench cannot
+       see the bank pairs, so no run forces or counts it.
    * - S5
      - A credit issued on tag T crosses the EOC that closes T. The partner
        keeps it and spends it after T is opened again, before the new
@@ -190,7 +204,10 @@ Second review of the plan
      - After an EOC on T the partner discards credits for T until the OK
        response to a new open of T, and a connection moves from OPENING to
        OPEN, and issues credits, only once that response has been sent.
-     - ``churn``, ``review``
+     - ``churn`` (320 opens, the same tag reopened every other time, EOCs
+       sent in the cycle of a credit for their tag, and the partner model
+       fails a credit for a tag that is not open), ``errors`` and ``pool`` (a
+       reopened idle tag gets all its credits)
 
 
 Protocol models
@@ -219,8 +236,11 @@ in Protocol models. Their findings are listed here.
      - Every entry, CLOSED or not, counts its tail and its reserved buffer
        in U, so an open never needs the pool. Lending needs U >= 5, since
        the promised sum is two cycles old.
-     - credit model and its ``U_OPEN_ENTRIES_ONLY`` fault copy; a testbench
-       test is still to be written
+     - credit model and its ``U_OPEN_ENTRIES_ONLY`` fault copy, ``pool``
+       (with every pool filled toward a withheld output, one more open gets
+       its reserved credit and carries a packet, U counted from ``FREE``
+       never falls below 2, and lending to idle entries stops with U from 2
+       to 4)
    * - M2
      - A whole packet in flight when ``partner_up`` falls is discarded and
        its credit is cancelled by the sweep. With two sequence numbers, the
@@ -228,7 +248,10 @@ in Protocol models. Their findings are listed here.
      - serious
      - The partner resends, in order and with new credits, every packet that
        the slice has not taken whole.
-     - credit model (early run with two sequence numbers), ``resets``
+     - credit model (early run with two sequence numbers), ``partner`` (a
+       packet cut after word 0, and one whose word 1 meets the fall of
+       ``partner_up``, are sent again in order with new credits), ``pool``
+       (partner resets just after word 1 with the queues moving)
    * - M3
      - An open and a delayed write raced for the one prefetched buffer with
        the free list down to its last buffer.
@@ -236,16 +259,19 @@ in Protocol models. Their findings are listed here.
      - The model's arrival rule counts the open's claim. The RTL keeps one
        spare per pair for enqueues and gives the open a search result that
        no spare needs (see D1).
-     - pipeline model
+     - pipeline model, ``pool`` (opens and closes between the enqueue
+       writes of a stream with the pool full, at varying gaps). The
+       testbench cannot place an open in the cycle of an enqueue or see the
+       free list at its last buffer, so the exact race is not reached.
 
 
 Points found while the specification was written
 ================================================
 
 These points were found by reasoning while the specification was written.
-P1 to P5 are settled by the RTL as built, and the specification now states
-its behaviour. P6 is settled by a rule of the specification that no model
-run covers.
+P1 to P5 and P7 are settled by the RTL as built, and the specification now
+states its behaviour. P6 is settled by a rule of the specification that no
+model run covers.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +290,8 @@ run covers.
      - moderate
      - The configuration credit is issued again when a configuration packet
        is dropped as malformed.
-     - ``badpkt``
+     - ``errors`` sends one and reports whether the credit is reissued,
+       but it does not fail when the credit is not.
    * - P2
      - With ``CONNECTIONS`` = 32 and ``HELD_MAX`` = 24, 20 connections hold 24
        packets each toward a blocked output (500 buffers promised). Twelve
@@ -273,7 +300,8 @@ run covers.
      - minor
      - Settled by the fix of M1, since CLOSED entries keep their
        reservation.
-     - ``churn`` at the chosen ``CONNECTIONS``
+     - ``pool`` (every entry but one filled toward a withheld output, then
+       the last one opened at the chosen ``CONNECTIONS``)
    * - P3
      - A ``CONN`` write with [15] = 0, or to an address from ``CONNECTIONS``
        to 0x1F, changes nothing, but the value it leaves in ``STATUS[0]``,
@@ -282,7 +310,9 @@ run covers.
      - minor
      - Both writes clear ``STATUS[0]`` (status OK), and ``SOFT_RESET`` reads
        0.
-     - ``config``
+     - ``config`` (a write with [15] = 0 is not answered as a bad
+       request), ``pool`` (a write beyond the table is answered OK and the
+       entry reads 0). No bench run yet reads ``SOFT_RESET``.
    * - P4
      - After a soft reset or a loss of lock, ``PLL_CTRL`` can read 0x0009
        while the reference-domain registers still hold the value written
@@ -293,7 +323,8 @@ run covers.
        0x0009 for one cycle after a core reset. The copy takes the registers
        without a synchronizer, relying on them being still while no
        handshake is busy. That path has no proof or assertion yet.
-     - ``config`` after ``resets``
+     - ``config`` (0x0009 after power-on), ``reset_pin`` (0x0009 after a
+       pin reset), ``reset_soft`` (the written value after a soft reset)
    * - P5
      - The number of transmit credits that a partner returns after ``up``
        rises has no stated bound, so the width of the slice's transmit credit
@@ -310,7 +341,15 @@ run covers.
      - After its own reset the partner reads back every ``CONN`` register
        and treats an entry that is OPEN or CLOSING as its own open or
        closing tag.
-     - none; no model run covers it
+     - no bench run yet, and no model run covers it
+   * - P7
+     - What a ``CONN`` read returns for a CLOSED entry was not fixed.
+     - minor
+     - A CLOSED entry reads the tag and destination of its last open, and
+       0 after a core reset.
+     - ``config`` (every entry read after reset). ``withhold`` and ``pool``
+       check only the state bits after an EOC has left, not the tag and
+       destination.
 
 
 Points open in the specification
@@ -367,4 +406,4 @@ test.
        address.
      - moderate
      - Add the assertion in the queue manager.
-     - every run with the assertion enabled
+     - no bench run yet, since the assertion is not written
