@@ -117,7 +117,7 @@ package noosa_tb_pkg;
   // bench state shared with the sequences
   event core_tick;
   event ref_tick;
-  logic rst_drive = 1'b0;
+  logic rst_drive = 1'b1;
   logic up_now [LINKS];
   logic rx_credit_now [LINKS];
   logic tx_valid_now [LINKS];

@@ -294,9 +294,12 @@ package noosa_tb_seq;
 
     // Bring the core out of reset with rst_n released at release_ns
     static task automatic power_on(input real release_ns);
+      // Give rst_n a falling edge, so that the asynchronous clears act from any start state
+      rst_drive = 1'b1;
+      #0.1;
       rst_drive = 1'b0;
       async_window = 1'b1;
-      #1;
+      #0.9;
       checks_on = 1'b1;
       expect_down = 1'b1;
       #(release_ns - 1.0);
