@@ -444,6 +444,13 @@ module noosa_link_partner
     last_edge = $realtime;
     credit_now = 1'b0;
 
+    // Judge nothing before the reset has acted: a netlist starts from any state
+    if (!checks_on) begin
+      rx_valid = 1'b0;
+      tx_credit = 1'b0;
+      return;
+    end
+
     // slice in reset
     if (up !== 1'b1) begin
       if (checks_on && up !== 1'b0)
