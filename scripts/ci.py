@@ -26,7 +26,7 @@ FLOW = [
     ("equivalence", "make equivalence-slice THREADS=6"),
     ("equivalence fault", "make equivalence-slice-fault THREADS=6"),
     ("slice early", "make early-slice"),
-    ("top early", "make early-top THREADS=6"),
+    ("top early", "make early-top THREADS=6 TOP_SLICE_VIEWS=build/top/planned"),
 ]
 
 lock = threading.Lock()
