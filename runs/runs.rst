@@ -140,3 +140,27 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 0
      - 0
      - 134,148 (76%)
+   * - top-08-ir-drop
+     - IR drop of trial grids
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - 009-final-signoff (slice)
+     - sign-off (SIGNOFF PASS)
+     - +20.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 16,188 die (49.6%)
+   * - 009-final-signoff (top)
+     - sign-off (fails ir)
+     - met (slack passes)
+     - 0
+     - met
+     - 0
+     - see the record
+     - 574.9 x 308.6 um die

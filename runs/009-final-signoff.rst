@@ -1,0 +1,81 @@
+=================================================
+009-final-signoff: both levels on the final RTL
+=================================================
+
+After the scan budgets of commits a751437 and 26ca683, the slice and the top
+were built again from synthesis to GDS (``make gds-slice views-slice
+gds-top``), and each level went through a whole run of the sign-off command
+(``signoff run signoff/slice.toml -j 8 --record`` and ``signoff run
+signoff/top.toml -j 6 --record``), whose reports are in ``build/signoff``.
+
+Slice
+=====
+
+The slice signs off: SIGNOFF PASS, 27 checks passed, and frozen, antenna,
+rebuilt, levels, goals and faults had nothing to judge.
+
+::
+
+  PASS  slack        36 of 36 items passed, 194 s
+  PASS  ir           2 of 2 items passed, 1180 s
+  PASS  mutants      2 of 2 items passed, 1202 s
+  SIGNOFF PASS slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 008-slice-signoff
+     - This run
+   * - setup / hold slack
+     - +17.0 / +7.0 ps
+     - +20.9 / +4.3 ps
+   * - clock latency / skew at the port registers
+     - 191.7 / 18.6 ps
+     - 193.1 / 13.7 ps
+   * - utilization (sign-off's count)
+     - 50.0%
+     - 49.6%
+   * - power on the workload, typical corner
+     - 34.2 mW
+     - 34.1 mW
+   * - static IR drop
+     - 0.34%
+     - 0.34%
+
+Top
+===
+
+The top is not signed off. The checks that failed in this run, and what was
+done about each:
+
+::
+
+  FAIL  crossings    12 of 13 items passed, 675 s
+          fail other/u_cfg.soft_reset_request: u_clkrst.trim_reg: matches no crossing that an earlier entry has not taken
+  FAIL  gatesim      ... fails from seed2: BENCH FAIL link 5: credit for tag 2e8 while partner_up low
+  FAIL  ir           1 of 3 items passed, 1528 s
+          fail drop/VDD: 6.5279 % (at most 2), 45.7 mV at u_slice6 (383.265, 69.573)
+          fail drop/VSS: 7.9143 % (at most 2), 55.4 mV at u_slice5 (253.665, 69.957)
+
+- ``crossings``: in mode shift no crossing starts from the reference
+  domain's control registers any more, so the entry that listed them for
+  shift named registers that match nothing. The entry lost those names, and
+  ``--only crossings`` then passed (13 of 13).
+- ``gatesim``: the netlists start from random state, and before ``rst_n``
+  had a falling edge the reset synchronizers held random values, with the
+  PLL's clock not yet running. The bench now drops ``rst_n`` 0.1 ns into
+  every run and the partner models judge nothing until the bench's checks
+  are on; ``--only bench`` and ``--only gatesim`` then passed (24 of 24).
+- ``ir``: the cause and two grids tried are in top-08-ir-drop; it stays on
+  the pending list.
+
+Every other check that finished in this run passed: lock, size, structure,
+design, equiv, rtl, placement, coverage, bench, grid, macros, parasitics,
+electrical, slack (setup and hold at slow, typical and fast in both modes),
+corners, power, lvs, clocks, constrained, exceptions and sdc.
+
+Not checked here: flat timing across both levels (pending), and the
+project's scan shift simulation on these layouts (it last ran on the placed
+layouts of 08:00).

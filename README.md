@@ -1,0 +1,109 @@
+# Noosa-EXP
+
+Noosa-EXP is the packet switch core of a SAS 24G storage expander, built in
+ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). Eight identical port
+slices, each serving a pair of 24G phys over one credit-based link in each
+direction, exchange 128-bit packets through an 8x8 crossbar in the spine
+between two rows of four slices. The top holds the crossbar, the one-cycle
+allocator with its slot reservation, the configuration unit, the clocking and
+reset logic and the PLL. Each slice moves one packet every two cycles in each
+direction, 57.6 Gb/s against 38.4 Gb/s of line rate.
+
+<img src="doc/images/top_routed.png" width="600" alt="The routed top: two rows of four slices, the spine with the crossbar between them, the PLL at the west end">
+
+The specification is doc/spec.rst, what is seen at the ports and registers is
+doc/interface.rst, the review table is doc/design_review.rst and the
+integration notes are doc/integration.rst.
+
+## Status
+
+The design is not signed off. The slice passes a whole run of the
+sign-off command (SIGNOFF PASS, run 009-final-signoff, on the layout of
+commit 26ca683). The top is routed to GDS and passes most of its checks, but
+its static IR drop is over the top's share, and flat timing across both
+levels and some of the top's own checks are still open; signoff/pending
+lists each miss with its figure and cause. Every figure below names the run
+that made it; runs/runs.rst holds the table of runs.
+
+The RTL is frozen at commit 0624d07 (with the queue manager fix of commit
+1fcf032 before it): the slice at 32 connections, the top and the PLL views.
+A later change of the RTL needs a reason from a report, a review or a
+failing test. At 50% utilization the slice's outline is 121.1 x 133.7 um,
+and the top's, with two rows of four slices, 8.5 to 8.9 um channels, a
+spine sized from the buses and a 62 um west column for the PLL, is
+574.9 x 308.6 um.
+
+The tools that build and check the design are named only in tools/; its
+README.rst gives their versions and the step that each one runs. The
+project's sign-off is the machine's `signoff` command, configured in
+signoff/slice.toml and signoff/top.toml with the locked limits of the
+specification.
+
+## Targets and results
+
+Runs: `slice-final` and `top-final` are the whole sign-off runs of record
+009-final-signoff on the layouts of commit 26ca683; `checks` are the
+project's own checks of the same record; `flow` figures are the top flow's
+own reports (`make report-top`, record top-06-route and later), which the
+sign-off run confirmed where it timed the same paths.
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup 35 ps and hold 10 ps of uncertainty | slice: setup +20.9 ps, hold +4.3 ps; top: setup and hold met in both modes at slow, typical and fast | slice-final, top-final |
+| modes | func and scan shift with the PLL bypassed | both timed at three corners at each level | slice-final, top-final |
+| link port budgets | 445 ps in and out | held by the top's constraints (check sdc passes) | top-final |
+| scan pin budgets | 50% of their period | held by the top's constraints (check sdc passes) | top-final |
+| throughput per slice and direction | at least 500 packets per 1,000 cycles | 500, least over slices and directions | bench `workload` |
+| request to grant, payload read to egress | 4 and 7 cycles | 3 and 5 cycles by the pipeline; measured end to end only (16 cycles from a receive word 1 to a transmit word 0, against 18) | bench `uniform` |
+| slice utilization | 50% | 49.6% (sign-off), 49.9% (cells and macros over the core) | slice-final, checks |
+| channels between slices | at most 12 um | 8.48 and 8.91 um | checks |
+| insertion delay, PLL output to every flop and SRAM | at most 595 ps | 562.3 ps at the latest register (slow corner, late, with derate) | flow |
+| SLVT share | at most 32% of cells | 9.2% of a slice, 6.5% of the top, 9.0% overall | checks |
+| static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.34%; top 6.53% (VDD) and 7.91% (VSS): **missed** | slice-final, top-final |
+| static IR drop, VDDPLL | 2% | 0.51% (3.2 mV at 3 mA) | checks |
+| PLL keep-out | no cell, no signal wire below M6 but its pins, no core strap over PLL and halo | 0, 0, 0 | checks |
+| free M6 tracks over a slice for the top | at least a third | 34.9% | checks |
+| slice size | about 24,000 cells planned (at most 72,000 synthesized) | 22,206 synthesized at 32 connections | slice-final |
+| coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1% | slice-final, top-final |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 and 20; top 26 and 19 | slice-final, top-final |
+| flat timing across both levels | no negative slack | not run on the final layouts; on the layouts of 08:28 it missed hold on link inputs (-19.5 ps) and in shift (-226 ps) | checks (earlier) |
+| scan shift through every chain | 18 chains intact with lock toggling | passed on the placed layouts of 08:00 | `make scan-shift` |
+| four-state reset | no control output unknown after reset | passed | `make xcheck` |
+
+## Using the repository
+
+You need the machine's installed tools: the `signoff` command (the project's
+sign-off, which runs its own open tools), the synthesis, layout, simulation and
+equivalence tools listed in tools/README.rst with their versions and the step
+that each one runs, OpenROAD and KLayout (pictures and the GDS merge), and
+rumur for `make model`. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`. `build/` may be a link to a folder outside the
+checkout.
+
+| command | what it does |
+|---|---|
+| `make ci` | the checks of every landing, the test command of `.ci/run`; ends with `N passed, N failed` |
+| `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks |
+| `make gds-slice views-slice gds-top` | the slice's flow, its views for the top, and the top's flow |
+| `make model` | the two protocol models (outside CI) |
+| `make xcheck`, `make scan-shift`, `make project-checks` | the four-state reset simulation, the scan shift through all 18 chains, and the layout checks that sign-off does not make |
+
+Each stage of the flow writes its own database under `build/` and is redone
+only when the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| tb/ | the self-checking testbench and its pending list |
+| model/ | the Python reference model and the two protocol models |
+| constraints/ | the constraints of each level, both modes in one file |
+| flow/ | the layout scripts, one per stage, and the checks that read layouts |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
+| signoff/ | the sign-off configurations, the locked limits and the pending list |
+| views/ | the PLL's LEF, Liberty, port stub and behavioural model, with their generator |
+| scripts/ | the project's own checks and the CI driver |
+| tests/ | inputs of the project's own checks and their planted faults (cases/) |
+| doc/ | the specification and the user guides |
+| runs/ | the table of runs and a record of each run that decided something |
