@@ -43,7 +43,7 @@ Spine ports
 ===========
 
 Every spine path goes from a register on one side of the slice edge to a
-register on the other side in one cycle, as the cycle contract of the
+register on the other side in one cycle, as the cycle timing of the
 crossbar, allocator and configuration unit requires. The top's share is its
 register or wire, repeaters, logic and setup. The slice's share is the rest.
 

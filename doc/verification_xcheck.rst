@@ -99,7 +99,7 @@ You run the simulation from the repository root with::
 
 It needs ``FLOW_HOME`` to point at the flow installation, uses two threads and
 writes its log to ``build/xcheck/plain/sim.log``. The simulator command is set
-through ``$(POPPY)`` in ``tools/tools.mk``. It passes only if the simulator
+in ``tools/xcheck.mk``. It passes only if the simulator
 exits with 0, the log has the ``XCHECK PASS`` line and no ``XCHECK FAIL`` line.
 
 To see that the check finds a fault, you run::

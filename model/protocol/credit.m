@@ -107,7 +107,7 @@ var
   -- progress check: no new work and no reset while set
   draining: boolean;
 
--- Helpers
+-- Functions
 
 function held(i: entry_t): 0..2*HELD_MAX;
 begin
