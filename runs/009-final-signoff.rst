@@ -79,3 +79,25 @@ corners, power, lvs, clocks, constrained, exceptions and sdc.
 Not checked here: flat timing across both levels (pending), and the
 project's scan shift simulation on these layouts (it last ran on the placed
 layouts of 08:00).
+
+Keep-out and VDDPLL report
+==========================
+
+``make keepout-report`` on the final top (its whole text):
+
+::
+
+  PLL keep-out and VDDPLL report, 2026-12-21
+  top database: build/top/6_final.def
+  drop run on: build/top/6_final.odb
+  
+  standard cells in the 10 um halo                                0  limit 0      met
+  signal wires and vias below M6 in the halo                      0  limit 0      met
+  VDD and VSS straps over the PLL or its halo                     0  limit 0      met
+  VDDPLL static drop at 3 mA, of 0.63 V            3.21 mV (0.509%)  limit 2.0%   met
+  
+  keepout_report: PASS
+
+The project's other layout checks on the same layouts: SLVT 10.0% of a
+slice, 8.2% of the top and 9.9% overall; slice utilization 49.6%; channels
+of 8.48 and 8.91 um; 729 of 2,088 M6 tracks (34.9%) free over the slice.

@@ -55,10 +55,10 @@ sign-off run confirmed where it timed the same paths.
 | scan pin budgets | 50% of their period | held by the top's constraints (check sdc passes) | top-final |
 | throughput per slice and direction | at least 500 packets per 1,000 cycles | 500, least over slices and directions | bench `workload` |
 | request to grant, payload read to egress | 4 and 7 cycles | 3 and 5 cycles by the pipeline; measured end to end only (16 cycles from a receive word 1 to a transmit word 0, against 18) | bench `uniform` |
-| slice utilization | 50% | 49.6% (sign-off), 49.9% (cells and macros over the core) | slice-final, checks |
+| slice utilization | 50% | 49.6% (sign-off and the project's count) | slice-final, checks |
 | channels between slices | at most 12 um | 8.48 and 8.91 um | checks |
 | insertion delay, PLL output to every flop and SRAM | at most 595 ps | 562.3 ps at the latest register (slow corner, late, with derate) | flow |
-| SLVT share | at most 32% of cells | 9.2% of a slice, 6.5% of the top, 9.0% overall | checks |
+| SLVT share | at most 32% of cells | 10.0% of a slice, 8.2% of the top, 9.9% overall | checks |
 | static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.34%; top 6.53% (VDD) and 7.91% (VSS): **missed** | slice-final, top-final |
 | static IR drop, VDDPLL | 2% | 0.51% (3.2 mV at 3 mA) | checks |
 | PLL keep-out | no cell, no signal wire below M6 but its pins, no core strap over PLL and halo | 0, 0, 0 | checks |
