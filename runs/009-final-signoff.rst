@@ -76,9 +76,20 @@ design, equiv, rtl, placement, coverage, bench, grid, macros, parasitics,
 electrical, slack (setup and hold at slow, typical and fast in both modes),
 corners, power, lvs, clocks, constrained, exceptions and sdc.
 
-Not checked here: flat timing across both levels (pending), and the
-project's scan shift simulation on these layouts (it last ran on the placed
-layouts of 08:00).
+Flat timing across both levels (``make flat-timing FLAT_MODES=func``, both
+netlists with the top's SPEF and each slice's by path) met in mode func:
+
+::
+
+  flat: func slow setup WNS 40.3 ps, TNS 0.0 ps; hold WNS 19.9 ps, TNS 0.0 ps
+  flat: func fast setup WNS 239.6 ps, TNS 0.0 ps; hold WNS 6.2 ps, TNS 0.0 ps
+  flat: insertion delay (late) at 48387 flop and memory clock pins: max 538.0 ps, min 507.3 ps, mean 517.0 ps (limit 595 ps)
+  flat: MISS link0_clk has no clock arrival
+
+The script failed all the same, since it finds no clock arrival at the
+forwarded ``link<n>_clk`` ports and so reports no phase for them; mode shift
+was not run. Not checked here: the project's scan shift simulation on these
+layouts (it last ran on the placed layouts of 08:00).
 
 Keep-out and VDDPLL report
 ==========================

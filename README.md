@@ -20,8 +20,8 @@ integration notes are doc/integration.rst.
 The design is not signed off. The slice passes a whole run of the
 sign-off command (SIGNOFF PASS, run 009-final-signoff, on the layout of
 commit 26ca683). The top is routed to GDS and passes most of its checks, but
-its static IR drop is over the top's share, and flat timing across both
-levels and some of the top's own checks are still open; signoff/pending
+its static IR drop is over the top's share, and flat timing in mode shift
+and the forwarded link clocks' phase are still open; signoff/pending
 lists each miss with its figure and cause. Every figure below names the run
 that made it; runs/runs.rst holds the table of runs.
 
@@ -57,7 +57,7 @@ sign-off run confirmed where it timed the same paths.
 | request to grant, payload read to egress | 4 and 7 cycles | 3 and 5 cycles by the pipeline; measured end to end only (16 cycles from a receive word 1 to a transmit word 0, against 18) | bench `uniform` |
 | slice utilization | 50% | 49.6% (sign-off and the project's count) | slice-final, checks |
 | channels between slices | at most 12 um | 8.48 and 8.91 um | checks |
-| insertion delay, PLL output to every flop and SRAM | at most 595 ps | 562.3 ps at the latest register (slow corner, late, with derate) | flow |
+| insertion delay, PLL output to every flop and SRAM | at most 595 ps | 538.0 ps at the latest of 48,387 clock pins (flat timing, slow, late); 562.3 ps in the top flow's own report | checks, flow |
 | SLVT share | at most 32% of cells | 10.0% of a slice, 8.2% of the top, 9.9% overall | checks |
 | static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.34%; top 6.53% (VDD) and 7.91% (VSS): **missed** | slice-final, top-final |
 | static IR drop, VDDPLL | 2% | 0.51% (3.2 mV at 3 mA) | checks |
@@ -66,7 +66,7 @@ sign-off run confirmed where it timed the same paths.
 | slice size | about 24,000 cells planned (at most 72,000 synthesized) | 22,206 synthesized at 32 connections | slice-final |
 | coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1% | slice-final, top-final |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 and 20; top 26 and 19 | slice-final, top-final |
-| flat timing across both levels | no negative slack | not run on the final layouts; on the layouts of 08:28 it missed hold on link inputs (-19.5 ps) and in shift (-226 ps) | checks (earlier) |
+| flat timing across both levels | no negative slack | mode func: setup +40.3 ps (slow), hold +19.9 ps (slow) and +6.2 ps (fast), insertion 538 ps; mode shift and the forwarded link clocks' phase not read | checks (`make flat-timing FLAT_MODES=func`) |
 | scan shift through every chain | 18 chains intact with lock toggling | passed on the placed layouts of 08:00 | `make scan-shift` |
 | four-state reset | no control output unknown after reset | passed | `make xcheck` |
 
