@@ -105,7 +105,7 @@ reason = "the tester holds rst_n high while shifting, and test_mode masks lock a
 [[crossing]]
 scheme = "other"
 from = ["u_cfg.soft_reset_request", "u_clkrst.pll_request", "u_clkrst.pll_held_data", "u_clkrst.pll_ack",
-        "u_clkrst.trim_reg", "u_clkrst.soft_reset_active", "u_pll/CLK_OUT"]
+        "u_clkrst.soft_reset_active", "u_pll/CLK_OUT"]
 modes = ["shift"]
 reason = "every register runs on scan_clk in shift; ref_clk and CLK_OUT reach the multiplexer outputs only through a consensus term that test_mode = 1 holds still"
 
