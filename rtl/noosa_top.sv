@@ -598,4 +598,36 @@ module noosa_top (
     .LOCK    (pll_lock)
   );
 
+  // Payload read to egress (review finding R8). Reads follow grants at a fixed
+  // latency: a grant registered in cycle G loads the source slice's grant
+  // register in G+1, which addresses the payload SRAM; the read register holds
+  // the words in G+2, the output register sends word 0 in G+4 and word 1 in
+  // G+5, and the destination multiplexer register holds them in G+5 and G+6,
+  // one cycle before the destination's input register writes each into its
+  // egress buffer. Payload read to egress buffer is then 5 cycles against the
+  // limit of 7; a grant meets no contention after it is made.
+  for (genvar s = 0; s < 8; s++) begin : g_grant_source
+    for (genvar d = 0; d < 8; d++) begin : g_grant_output
+      a_grant_to_word0: assert property (
+        @(posedge core_clk) disable iff (!core_rst_reg_n)
+        $past(gnt_valid[s] && gnt_dest[s] == 3'(d) && core_rst_reg_n, 5)
+        && $past(core_rst_reg_n, 4)
+        && $past(core_rst_reg_n, 3)
+        && $past(core_rst_reg_n, 2)
+        && $past(core_rst_reg_n, 1)
+        |-> xi_valid[d] && xi_src[d] == 3'(s)
+      ) else $error("payload read to egress: output %0d did not receive word 0 from source %0d 5 cycles after the grant", d, s);
+      a_grant_to_word1: assert property (
+        @(posedge core_clk) disable iff (!core_rst_reg_n)
+        $past(gnt_valid[s] && gnt_dest[s] == 3'(d) && core_rst_reg_n, 6)
+        && $past(core_rst_reg_n, 5)
+        && $past(core_rst_reg_n, 4)
+        && $past(core_rst_reg_n, 3)
+        && $past(core_rst_reg_n, 2)
+        && $past(core_rst_reg_n, 1)
+        |-> xi_valid[d] && xi_src[d] == 3'(s)
+      ) else $error("payload read to egress: output %0d did not receive word 1 from source %0d 6 cycles after the grant", d, s);
+    end
+  end
+
 endmodule

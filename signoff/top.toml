@@ -123,6 +123,28 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains 16 and 17 of the top are added in the layout; the RTL ties scan_out[17:16] low"
 
+# The latency assertions of review finding R8 (design review, R8), each seen to catch a planted delay
+[[fault]]
+name = "slow_allocator"
+patch = "tests/faults/slow_allocator.patch"
+fails = "bench"
+
+[[fault]]
+name = "late_crossbar"
+patch = "tests/faults/late_crossbar.patch"
+fails = "bench"
+
+# The queue manager's assertions of the model findings D2 and D4 (design review, models' findings)
+[[fault]]
+name = "late_tail_free"
+patch = "tests/faults/late_tail_free.patch"
+fails = "bench"
+
+[[fault]]
+name = "consecutive_grants"
+patch = "tests/faults/consecutive_grants.patch"
+fails = "bench"
+
 # Bump feed points, written by flow/top/bumps.py from the power grid's DEF
 # 99 VDD and 98 VSS bumps at a 40 um pitch a rail, 16 um pads
 [power]
