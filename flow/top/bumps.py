@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Bump feed points for the top's supplies, as the [power] table of signoff/top.toml.
 
-Each rail's bumps stand on a 40 um grid over the core, VSS shifted by half a pitch in x and y
-from VDD, so that every bump lands on an M9 strap of its net. A 16 um pad feeds its strap at
-three points. VDDPLL is fed at the west edge of each of its M8 strips.
+Each rail's bumps stand on a 40 um array over the die, VSS shifted by half a pitch in x and y
+from VDD, and every pad that lies wholly on the die is used. The M9 straps of each rail run
+through the bump centres to the die edge, so each bump lands on a strap of its net, except where
+the PLL's halo cuts the straps. A 16 um pad feeds its strap at three points. VDDPLL is fed at the
+west edge of each of its M8 strips.
 Usage: bumps.py PDN.def [CONFIG.toml]; with a configuration, its [power] table is replaced.
 """
 

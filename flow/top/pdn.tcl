@@ -47,16 +47,26 @@ foreach slice $slices {
 
 # Core grid: rails, M5 and M6 straps over the spine and the west column, then M7 straps over the
 # whole core to meet the slices' M6 pins, and M8 and M9 straps fed from the bumps
-# M8 and M9 pairs repeat every 40 um, the bump pitch of each rail, so that every bump lands on a strap.
+# The static drop of the first grid (M7 pairs every 10.8 um, M8 pairs every 40 um 15 to 25 um
+# from the bumps) was 6.5% on VDD and 7.9% on VSS against the top's 2.0% (run top-08). Most of it
+# was on M9, which carried each bump's current to an M8 strap 15 to 25 um away, and the rest on
+# the slices' M6 pins between M7 straps. Hence:
+# - M9 pairs repeat every 40 um, the bump pitch of each rail, and run to the die edge, so that
+#   every bump of the package's array lands on a strap of its rail;
+# - M8 pairs repeat at about a third of that, with VDD at y = 20 um, so that an M8 strap of its
+#   own rail runs under the centre of every bump (13.336 um: the grid tool refuses 40/3);
+# - M7 pairs repeat every 5.4 um, which halves the longest run of a slice's M6 pin between M7
+#   straps, at twice the M7 tracks that power takes.
 set bump_pitch 40.0
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 10.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 5.066 -pitch 13.336 -offset 18.92
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 10.0 \
+    -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
