@@ -13,7 +13,7 @@ views-slice: $(SLICE_BUILD)/noosa_slice.lef $(foreach corner,ss tt ff,$(SLICE_BU
 $(SLICE_VIEWS_KEY): FORCE
 	@test -f $(SLICE_BUILD)/7_route.odb -a -f $(SLICE_BUILD)/7_route.spef \
 	  || { echo "views: no routed slice in $(SLICE_BUILD); run make route-slice first"; exit 1; }
-	$(call content_key,$(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef $(SLICE_SDC) $(SLICE_FLOW)/views.tcl mk/slice_views.mk,)
+	$(call content_key,$(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef $(SLICE_SDC) $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/abstract_cuts.py mk/slice_views.mk,)
 
 # view_session: corner; each corner is written in a session of its own
 define view_session
@@ -22,8 +22,12 @@ define view_session
 endef
 
 $(SLICE_BUILD)/noosa_slice.lef $(SLICE_BUILD)/noosa_slice_ss.lib: THREADS = $(TOP_THREADS)
-$(SLICE_BUILD)/noosa_slice.lef $(SLICE_BUILD)/noosa_slice_ss.lib &: $(SLICE_VIEWS_KEY)
+# The abstract then takes the via cuts along its pin edges from the slice's layout, which is
+# made from the same routed database
+$(SLICE_BUILD)/noosa_slice.lef $(SLICE_BUILD)/noosa_slice_ss.lib &: $(SLICE_VIEWS_KEY) | $(SLICE_BUILD)/noosa_slice.gds
 	$(call view_session,ss)
+	@klayout -zz -r $(SLICE_FLOW)/abstract_cuts.py -rd lef_file=$(SLICE_BUILD)/noosa_slice.lef \
+	  -rd gds_file=$(SLICE_BUILD)/noosa_slice.gds
 
 $(SLICE_BUILD)/noosa_slice_tt.lib: THREADS = $(TOP_THREADS)
 $(SLICE_BUILD)/noosa_slice_tt.lib: $(SLICE_VIEWS_KEY)
