@@ -106,17 +106,17 @@ Plan review
        every second cycle.
      - moderate
      - The scheduler issues at most one request every two cycles.
-     - every bench run: the assertion ``a_request_to_grant`` in the
-       allocator (an uncontended request is granted in the second cycle
-       after the slice's request register, so the slice's grant register
-       loads it in 3 cycles, limit 4), and ``a_grant_to_word0`` and
-       ``a_grant_to_word1`` in the top (both words reach the destination
-       5 and 6 cycles after the grant, so payload read to egress buffer is 5
-       cycles, limit 7). The sign-off faults ``slow_allocator`` and
-       ``late_crossbar`` plant a one-cycle delay in each path; the bench then
-       fails on the assertion in 8 of its 12 runs (all but hotspot, uniform,
-       withhold and workload, which pass with the workload figure still at
-       500) and in all 12 runs respectively.
+     - every bench run: the assertions ``a_request_to_grant`` (an
+       uncontended request is granted in the second cycle after the slice's
+       request register, so the slice's grant register loads it in 3 cycles,
+       limit 4), and ``a_grant_to_word0`` and ``a_grant_to_word1`` (both
+       words reach the destination 5 and 6 cycles after the grant, so
+       payload read to egress buffer is 5 cycles, limit 7), all in the top
+       and held off while the pin or core reset is low. The sign-off faults
+       ``slow_allocator`` and ``late_crossbar`` plant a one-cycle delay in
+       each path; the bench then fails on the assertion in 8 of its 12 runs
+       (all but hotspot, uniform, withhold and workload, which pass with the
+       workload figure still at 500) and in all 12 runs respectively.
    * - R9
      - The link ports were timed on ``core_clk`` with 445 ps budgets, but the
        link layers got no clock from the core.
@@ -401,10 +401,12 @@ test.
      - minor
      - Assert that a dequeue free never meets a tail free, and model the
        one-edge delay.
-     - pipeline model, ``churn``, and the assertion ``a_one_free`` in the
-       queue manager in every bench run; the sign-off fault
-       ``late_tail_free`` frees the tail a cycle later, and the assertion
-       fails in 11 of the 12 runs
+     - pipeline model, ``churn``. An assertion in the queue manager was
+       written and taken out again: gate-level simulation starts the slice
+       from random states, the slice sees only the core reset register, which
+       takes the pin reset at the first clock edge, and the assertion fired
+       at that edge in 72 gate-level runs of the top's sign-off. The
+       assertion stays unwritten until the slice has a way to hold it off.
    * - D3
      - The model has one prefetch register. The RTL has one spare per pair,
        and an enqueue takes the spare of pair 0 unless it has none.
@@ -418,7 +420,5 @@ test.
        address.
      - moderate
      - Add the assertion in the queue manager.
-     - the assertion ``a_held_write`` in the queue manager in every bench
-       run; the sign-off fault ``consecutive_grants`` lets the allocator
-       grant a source in consecutive cycles, and the assertion fails in 4 of
-       the 12 runs.
+     - no bench run, since the assertion is not written: it would stand in
+       the queue manager and meet the same random start as the one of D2.

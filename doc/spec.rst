@@ -544,12 +544,13 @@ Latency and throughput
 The spare cycle in each path can hold one pipeline register on the spine if
 placed timing needs it.
 
-Assertions in the RTL hold both paths in every bench run. In the allocator,
-``a_request_to_grant`` takes a request as uncontended when, in the cycle after
-the slice's request register drives it, its source has nothing else pending,
-no other source has a request pending for its output, a slot is free, and
+Assertions in the top's RTL hold both paths in every bench run, and are held
+off while the pin reset or the core reset is low. ``a_request_to_grant``
+takes a request as uncontended when, in the cycle after the slice's request
+register drives it, its source has nothing else pending in the allocator, no
+other source has a request pending for its output, a slot is free, and
 neither the source nor the output was granted in that cycle; such a request
-must be granted in the next cycle. In the top, ``a_grant_to_word0`` and
+must be granted in the next cycle. ``a_grant_to_word0`` and
 ``a_grant_to_word1`` require both words of every granted packet at the
 destination's multiplexer register 5 and 6 cycles after the grant, unless the
 core reset falls in between. Each assertion holds the fixed latency of its

@@ -55,18 +55,6 @@ module noosa_alloc (
     return result;
   endfunction
 
-  // Whether a source other than the one given has a request pending for an output
-  function automatic logic others_pending(input logic [7:0][7:0] pending_flags, input int source, input int output_port);
-    logic found;
-    found = 1'b0;
-    for (int s = 0; s < 8; s++) begin
-      if (s != source && pending_flags[s][output_port]) begin
-        found = 1'b1;
-      end
-    end
-    return found;
-  endfunction
-
   // Pending requests by source and output
   logic [7:0][7:0][1:0] pending;
   logic [7:0][7:0]      pending_any;
@@ -262,28 +250,6 @@ module noosa_alloc (
           select[d] <= pipe_source[2][d];
         end
       end
-    end
-  end
-
-  // Request to grant without contention (review finding R8). The request
-  // register of the slice drives req_valid in cycle R, and the pending count
-  // shows the request in R+1. If then its source has nothing else pending, no
-  // other source has a request for its output, a slot is free and neither its
-  // source nor its output was granted in R+1, the grant is registered in R+2
-  // and the slice's grant register loads it in R+3, within the limit of 4.
-  for (genvar s = 0; s < 8; s++) begin : g_request_source
-    for (genvar d = 0; d < 8; d++) begin : g_request_output
-      a_request_to_grant: assert property (
-        @(posedge clk) disable iff (!rst_n)
-        $past(req_valid[s] && req_dest[s] == 3'(d) && pending_any[s] == 8'd0 && rst_n)
-        && pending_any[s] == 8'(1 << d)
-        && pending[s][d] == 2'd1
-        && slot_ok[d][s]
-        && gnt_valid[s] == 1'b0
-        && out_granted[d] == 1'b0
-        && others_pending(pending_any, s, d) == 1'b0
-        |=> gnt_valid[s] && gnt_dest[s] == 3'(d)
-      ) else $error("request to grant: source %0d to output %0d was not granted 2 cycles after its request without contention", s, d);
     end
   end
 

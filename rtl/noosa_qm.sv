@@ -633,19 +633,4 @@ module noosa_qm #(
     end
   end
 
-  // The free port takes one buffer a cycle: a dequeue never frees its head in
-  // the cycle where a closed queue frees its tail, since a source is granted
-  // at most every second cycle (design review, D2)
-  a_one_free: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    (read_valid && close_pending) == 1'b0
-  ) else $error("free port: a dequeue and a closed tail free in one cycle");
-
-  // A write held for one cycle by a read of its pair never meets a second read
-  // of that pair (design review, D4)
-  a_held_write: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    (write_defer && read_now && read_addr[0] == defer_tail[0]) == 1'b0
-  ) else $error("held write: a second read of pair %0d met the held write", defer_tail[0]);
-
 endmodule

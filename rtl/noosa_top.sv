@@ -598,18 +598,54 @@ module noosa_top (
     .LOCK    (pll_lock)
   );
 
-  // Payload read to egress (review finding R8). Reads follow grants at a fixed
-  // latency: a grant registered in cycle G loads the source slice's grant
-  // register in G+1, which addresses the payload SRAM; the read register holds
-  // the words in G+2, the output register sends word 0 in G+4 and word 1 in
-  // G+5, and the destination multiplexer register holds them in G+5 and G+6,
-  // one cycle before the destination's input register writes each into its
-  // egress buffer. Payload read to egress buffer is then 5 cycles against the
-  // limit of 7; a grant meets no contention after it is made.
+  // Latency without contention (review finding R8). The assertions are held off while the pin
+  // reset or the core reset is low: a gate-level run starts from random states, and the core
+  // reset register takes the pin reset only at the first clock edge.
+
+  // Whether a source other than the one given has a request pending for an output
+  function automatic logic others_pending(input logic [7:0][7:0] pending_flags, input int source, input int output_port);
+    logic found;
+    found = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      if (s != source && pending_flags[s][output_port]) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  // Request to grant. The request register of a slice drives req_valid in cycle R, and the
+  // allocator's pending count shows the request in R+1. If then its source has nothing else
+  // pending, no other source has a request for its output, a slot is free and neither its
+  // source nor its output was granted in R+1, the grant is registered in R+2 and the slice's
+  // grant register loads it in R+3, within the limit of 4.
+  for (genvar s = 0; s < 8; s++) begin : g_request_source
+    for (genvar d = 0; d < 8; d++) begin : g_request_output
+      a_request_to_grant: assert property (
+        @(posedge core_clk) disable iff (!core_rst_reg_n || !rst_n)
+        $past(req_valid[s] && req_dest[s] == 3'(d) && u_alloc.pending_any[s] == 8'd0 && core_rst_reg_n)
+        && u_alloc.pending_any[s] == 8'(1 << d)
+        && u_alloc.pending[s][d] == 2'd1
+        && u_alloc.slot_ok[d][s]
+        && gnt_valid[s] == 1'b0
+        && u_alloc.out_granted[d] == 1'b0
+        && others_pending(u_alloc.pending_any, s, d) == 1'b0
+        |=> gnt_valid[s] && gnt_dest[s] == 3'(d)
+      ) else $error("request to grant: source %0d to output %0d was not granted 2 cycles after its request without contention", s, d);
+    end
+  end
+
+  // Payload read to egress. Reads follow grants at a fixed latency: a grant registered in
+  // cycle G loads the source slice's grant register in G+1, which addresses the payload SRAM;
+  // the read register holds the words in G+2, the output register sends word 0 in G+4 and
+  // word 1 in G+5, and the destination multiplexer register holds them in G+5 and G+6, one
+  // cycle before the destination's input register writes each into its egress buffer.
+  // Payload read to egress buffer is then 5 cycles against the limit of 7; a grant meets no
+  // contention after it is made.
   for (genvar s = 0; s < 8; s++) begin : g_grant_source
     for (genvar d = 0; d < 8; d++) begin : g_grant_output
       a_grant_to_word0: assert property (
-        @(posedge core_clk) disable iff (!core_rst_reg_n)
+        @(posedge core_clk) disable iff (!core_rst_reg_n || !rst_n)
         $past(gnt_valid[s] && gnt_dest[s] == 3'(d) && core_rst_reg_n, 5)
         && $past(core_rst_reg_n, 4)
         && $past(core_rst_reg_n, 3)
@@ -618,7 +654,7 @@ module noosa_top (
         |-> xi_valid[d] && xi_src[d] == 3'(s)
       ) else $error("payload read to egress: output %0d did not receive word 0 from source %0d 5 cycles after the grant", d, s);
       a_grant_to_word1: assert property (
-        @(posedge core_clk) disable iff (!core_rst_reg_n)
+        @(posedge core_clk) disable iff (!core_rst_reg_n || !rst_n)
         $past(gnt_valid[s] && gnt_dest[s] == 3'(d) && core_rst_reg_n, 6)
         && $past(core_rst_reg_n, 5)
         && $past(core_rst_reg_n, 4)

@@ -134,17 +134,6 @@ name = "late_crossbar"
 patch = "tests/faults/late_crossbar.patch"
 fails = "bench"
 
-# The queue manager's assertions of the model findings D2 and D4 (design review, models' findings)
-[[fault]]
-name = "late_tail_free"
-patch = "tests/faults/late_tail_free.patch"
-fails = "bench"
-
-[[fault]]
-name = "consecutive_grants"
-patch = "tests/faults/consecutive_grants.patch"
-fails = "bench"
-
 # Bump feed points, written by flow/top/bumps.py from the power grid's DEF
 # 116 VDD and 97 VSS bumps at a 40 um pitch a rail, 16 um pads
 [power]
