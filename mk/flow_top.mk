@@ -60,15 +60,15 @@ $(TOP_KEYS)/final: FORCE | $(TOP_SLICE_VIEWS)/noosa_slice_tt.lib
 	$(call content_key,flow/top/libs.tcl flow/top/final.tcl $(TOP_SDC),)
 
 # Synthesis, with the slices and the PLL by their Liberty views
-$(TOP_NETLIST): SYNTH_LIBS = $(ASAP7_SS_LIBS) $(TOP_TIMING_VIEWS)
-$(TOP_NETLIST): DONT_USE = $(TOP_DONT_USE)
-$(TOP_NETLIST): THREADS = $(TOP_THREADS)
+$(TOP_NETLIST): private SYNTH_LIBS = $(ASAP7_SS_LIBS) $(TOP_TIMING_VIEWS)
+$(TOP_NETLIST): private DONT_USE = $(TOP_DONT_USE)
+$(TOP_NETLIST): private THREADS = $(TOP_THREADS)
 $(TOP_NETLIST): $(TOP_KEYS)/synth
 	$(call synthesize,noosa_top,$(TOP_RTL),$(TOP_SDC),$@,$(TOP_BUILD)/synth,)
 
 # Layout stages, each from the one before
-$(TOP_STAGE_DB) report-top: THREADS = $(TOP_THREADS)
-$(TOP_STAGE_DB) report-top: DONT_USE = $(TOP_DONT_USE)
+$(TOP_STAGE_DB) report-top: private THREADS = $(TOP_THREADS)
+$(TOP_STAGE_DB) report-top: private DONT_USE = $(TOP_DONT_USE)
 $(TOP_STAGE_DB) report-top: export TOP_BUILD := $(TOP_BUILD)
 $(TOP_STAGE_DB) report-top: export TOP_NETLIST := $(TOP_NETLIST)
 $(TOP_STAGE_DB) report-top: export TOP_SDC := $(TOP_SDC)
