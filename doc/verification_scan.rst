@@ -96,8 +96,10 @@ Running it
 
 ``SCAN_SLICE_LAYOUT`` and ``SCAN_TOP_LAYOUT`` name other layout databases, and
 ``SCAN_MAX_LENGTH`` raises the longest chain that the testbench can measure.
-The layouts are read by content, so these targets never start the layout
-flows: run ``make place-slice`` and ``make place-top`` first. The netlists,
+By default they are the latest stage database of each level (the final
+layouts once the flows have run; the chains are stitched at placement). The
+layouts are read by content, so these targets never start the layout flows:
+run at least ``make place-slice`` and ``make place-top`` first. The netlists,
 logs and simulation folders are in ``build/scan/``.
 
 Results

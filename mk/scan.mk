@@ -3,8 +3,10 @@
 include tools/scan.mk
 
 SCAN_DIR := $(BUILD)/scan
-SCAN_SLICE_LAYOUT ?= $(BUILD)/slice/5_place.odb
-SCAN_TOP_LAYOUT ?= $(BUILD)/top/4_place.odb
+# The latest stage of each level, from placement on (the stitched chains) to the final layout
+scan_latest = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb)))
+SCAN_SLICE_LAYOUT ?= $(or $(call scan_latest,slice),$(BUILD)/slice/5_place.odb)
+SCAN_TOP_LAYOUT ?= $(or $(call scan_latest,top),$(BUILD)/top/4_place.odb)
 SCAN_MAX_LENGTH ?= 6000
 SCAN_SLICE_NETLIST := $(SCAN_DIR)/netlist/noosa_slice.v
 SCAN_TOP_NETLIST := $(SCAN_DIR)/netlist/noosa_top.v

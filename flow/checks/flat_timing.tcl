@@ -200,15 +200,17 @@ foreach delay {max min} {
     }
 }
 
-# Late and middle arrival of the core clock's rising edge at a pin, in ps
-proc clock_arrival {pin} {
+# Late and middle arrival of a clock's rising edge at a pin, in ps: the core clock at the
+# registers, and at a link<n>_clk port the clock generated there from it, whose arrival counts
+# the core clock's source latency and the path to the port
+proc clock_arrival {pin {clock core_clk}} {
     set vertex [lindex [$pin vertices] 0]
     set found {}
     foreach side {max min} {
         set paths [$vertex path_iterator rise $side]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {[regexp {^\S+ \S+ \S+ core_clk \^ \(clock prop} [$path tag]]} {
+            if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
                 set time [sta::time_sta_ui [$path arrival]]
                 if {![dict exists $found $side] || ($side eq "max") == ($time > [dict get $found $side])} {
                     dict set found $side $time
@@ -298,7 +300,7 @@ if {$mode eq "func"} {
         # Phase of each forwarded clock against the mean arrival at the registers
         say [format "flat: mean clock arrival at the registers %.1f ps (midway between early and late)" $mean_middle]
         for {set n 0} {$n < 8} {incr n} {
-            set times [clock_arrival [sta::get_port_pin [get_ports link${n}_clk]]]
+            set times [clock_arrival [sta::get_port_pin [get_ports link${n}_clk]] link${n}_clk]
             set offset [expr {$top_state ne "routed" ? [dict get $roots u_slice$n] : 0.0}]
             if {[llength $times]} {
                 set at [expr {[lindex $times 1] - $offset}]
