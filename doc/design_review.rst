@@ -124,7 +124,9 @@ Plan review
      - ``link<n>_clk`` forwards ``core_clk`` from each slice's tree at its
        outer edge, and its phase against the mean register arrival is
        reported to the chip team.
-     - flat timing run, phase of every ``link<n>_clk``
+     - flat timing run, phase of every ``link<n>_clk``: +62.0 to +73.7 ps
+       against the mean register arrival at the slow corner, +37.5 to
+       +45.3 ps at the fast one (run top-09-grid-abstract)
    * - R10
      - The slot round trip was counted as 10 cycles where it is about 13, the
        clock trunk estimate was low, and the clock multiplexers had no room

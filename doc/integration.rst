@@ -62,10 +62,13 @@ the core's registers. The block therefore uses at most
 setup uncertainty. Minimum input and output delays are 0 ps.
 
 ``link<n>_clk`` is ``core_clk`` forwarded from slice n's own tree at its outer
-edge, so the link layer gets the clock with its phase at the boundary. The
-flat timing run with extracted parasitics reports the phase of every
-``link<n>_clk`` against the mean clock arrival at the core's registers, at both
-corners, and that run is where the figure comes from.
+edge, so the link layer gets the clock with its phase at the boundary. The flat
+timing run with extracted parasitics reports the phase of every ``link<n>_clk``
+against the mean clock arrival at the core's registers, at both corners, and
+that run is where the figure comes from. On the layouts of run
+top-09-grid-abstract the forwarded clocks arrive +62.0 to +73.7 ps after that
+mean at the slow corner and +37.5 to +45.3 ps at the fast one (``link1_clk``
+the latest, at 552.0 ps from the PLL output against a mean of 478.3 ps, slow).
 
 ``link<n>_up``, ``link<n>_rx_credit`` and ``link<n>_tx_valid`` fall without a
 clock edge on a pin reset or a loss of lock, and ``link<n>_clk`` may stop or
