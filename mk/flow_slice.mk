@@ -8,7 +8,7 @@ SLICE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SLICE_PARAMS ?=
 SLICE_ENV := SLICE_BUILD=$(SLICE_BUILD) SLICE_NETLIST=$(SLICE_BUILD)/synth.v SLICE_SDC=$(SLICE_SDC)
 
-.PHONY: count-slice synth-slice floorplan-slice pdn-slice scan-slice place-slice cts-slice route-slice gds-slice picture-slice check-slice FORCE
+.PHONY: count-slice synth-slice floorplan-slice pdn-slice scan-slice place-slice cts-slice route-slice gds-slice picture-slice picture-slice-routed check-slice FORCE
 FORCE:
 
 synth-slice: $(SLICE_BUILD)/synth.v
@@ -20,6 +20,7 @@ cts-slice: $(SLICE_BUILD)/reports/cts_summary.txt
 route-slice: $(SLICE_BUILD)/reports/route_summary.txt $(SLICE_BUILD)/noosa_slice.gds
 gds-slice: $(SLICE_BUILD)/noosa_slice.gds
 picture-slice: $(SLICE_BUILD)/reports/slice_placed.png
+picture-slice-routed: $(SLICE_BUILD)/reports/slice_routed.png
 check-slice: $(SLICE_BUILD)/5_place.def
 	python3 scripts/check_floorplan.py --def $< --flow $(SLICE_FLOW)
 
@@ -94,3 +95,7 @@ $(SLICE_BUILD)/noosa_slice.gds: $(SLICE_BUILD)/7_route.def $(SLICE_FLOW)/gds.py
 $(SLICE_BUILD)/reports/slice_placed.png: $(SLICE_BUILD)/5_place.def $(SLICE_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
+
+$(SLICE_BUILD)/reports/slice_routed.png: $(SLICE_BUILD)/7_route.def $(SLICE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=1 \
+	  openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/logs/picture_routed.log 2>&1

@@ -9,9 +9,12 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(PICTURE_DEF)
 
-# Show cells, memories, the M6 straps and the M6 band blockages, without the lower layers
+# Placed: cells, memories, the M6 straps and the M6 band blockages, without the lower layers.
+# Routed (PICTURE_WIRES=1): every layer, so that the signal wires show.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
-    lappend options -display_option [list Layers/$layer false]
+if {![info exists ::env(PICTURE_WIRES)] || $::env(PICTURE_WIRES) != 1} {
+    foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
+        lappend options -display_option [list Layers/$layer false]
+    }
 }
 save_image -resolution 0.14 {*}$options $::env(PICTURE_PNG)
