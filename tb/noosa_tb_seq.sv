@@ -379,6 +379,23 @@ package noosa_tb_seq;
         cfg_post(l, request(2, l, R_STATUS, 0));
     endtask
 
+    // Read the entries that the traffic used, which a core reset leaves at 0
+    static task automatic check_entries_cleared(input int count, input string where);
+      logic [31:0] response;
+      int result;
+      for (int e = 0; e < count; e++) begin
+        for (int l = 0; l < LINKS; l++)
+          cfg_post(l, request(2, l, e, 0));
+        for (int l = 0; l < LINKS; l++) begin
+          cfg_wait(l, response, result);
+          if (result != 0 || response[29:28] != 2'd0 || response[15:0] != 16'h0000)
+            error($sformatf("link %0d: %s: CONN %0d read ended %0d with %08h, expected data 0",
+                            l, where, e, result, response));
+        end
+      end
+      $display("%0.0f ns %s: entries 0 to %0d read 0 on every slice", $realtime, where, count - 1);
+    endtask
+
     static task automatic check_status_reads(input string where);
       logic [31:0] response;
       int result;
@@ -913,6 +930,7 @@ package noosa_tb_seq;
       wait_up(400);
       async_window = 1'b0;
       check_status_reads("after pin reset in traffic");
+      check_entries_cleared(4, "after pin reset in traffic");
       expect_read(2, TOP, T_PLL_CTRL, 16'h0009, "PLL_CTRL after pin reset");
       drain(100);
 
@@ -961,6 +979,7 @@ package noosa_tb_seq;
         for (int l = 0; l < LINKS; l++)
           gap[l] = 0;
         check_status_reads("after soft reset in traffic");
+        check_entries_cleared(4, "after soft reset in traffic");
         partial_tx = 0;
         for (int l = 0; l < LINKS; l++)
           partial_tx += tx_partials[l];
@@ -1007,6 +1026,7 @@ package noosa_tb_seq;
       wait_up(400);
       async_window = 1'b0;
       check_status_reads("after loss of lock in traffic");
+      check_entries_cleared(4, "after loss of lock in traffic");
       expect_read(0, TOP, T_STATUS, 16'h0001, "top STATUS after relock");
 
       // reopened connections run at full rate
