@@ -762,8 +762,11 @@ core, it reads 0x0009 for one cycle after a core reset and then shows the
 reference-domain registers again.
 
 A change of ``DIV`` makes the PLL lose lock, which resets the core (see
-Reset of each domain alone). In mode ``shift`` the PLL inputs are held at
-``BYPASS`` = 1, ``DIV`` = 9 and ``TRIM`` = 0 whatever ``PLL_CTRL`` holds.
+Reset of each domain alone). In mode ``func`` the PLL inputs ``DIV``, ``TRIM``
+and ``BYPASS`` are driven from the reference-domain registers, so they carry
+the value that ``PLL_CTRL`` reads whenever no handshake is busy. In mode
+``shift`` the PLL inputs are held at ``BYPASS`` = 1, ``DIV`` = 9 and
+``TRIM`` = 0 whatever ``PLL_CTRL`` holds.
 
 
 Reset of each domain alone

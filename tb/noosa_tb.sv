@@ -128,6 +128,14 @@ module noosa_tb;
       finish();
   end
 
+  // Compare the PLL pins with PLL_CTRL
+  always @(pll_pins_sample)
+    if (rst_n === 1'b1 && test_mode === 1'b0 &&
+        {dut.u_pll.BYPASS, dut.u_pll.TRIM, dut.u_pll.DIV} !== pll_pins_expect[10:0])
+      error($sformatf("%s: PLL pins BYPASS %b TRIM %h DIV %0d, PLL_CTRL reads %04h",
+                      pll_pins_where, dut.u_pll.BYPASS, dut.u_pll.TRIM, dut.u_pll.DIV,
+                      pll_pins_expect));
+
   // Check handshake falls against the forwarded clock
   task automatic fall_check(input int n, input string name);
     real d;

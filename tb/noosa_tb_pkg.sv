@@ -222,6 +222,11 @@ package noosa_tb_pkg;
   bit order_log_on [LINKS];
   int order_log [LINKS][$];
 
+  // PLL pins against a PLL_CTRL value read back
+  event pll_pins_sample;
+  int pll_pins_expect = 0;
+  string pll_pins_where = "";
+
   // latency probe
   bit latency_probe = 0;
   real latency_sent [LINKS][TAGS];

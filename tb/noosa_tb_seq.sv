@@ -107,6 +107,15 @@ package noosa_tb_seq;
                         address, seen, value));
     endtask
 
+    // Read PLL_CTRL and check that the PLL pins carry the same controls
+    static task automatic expect_pll_ctrl(input int l, input int value, input string what);
+      expect_read(l, TOP, T_PLL_CTRL, value, what);
+      pll_pins_expect = value;
+      pll_pins_where = what;
+      -> pll_pins_sample;
+      #0;
+    endtask
+
     // Open entry e of link l; returns the response status
     static task automatic open_post(input int l, input int e, input int tag, input int dest);
       pc_tag[l][e] = tag;
@@ -578,7 +587,7 @@ package noosa_tb_seq;
 
       // PLL control with an unchanged divider keeps lock
       $display("%0.0f ns PLL control with an unchanged divider keeps lock", $realtime);
-      expect_read(1, TOP, T_PLL_CTRL, 16'h0009, "PLL_CTRL after reset");
+      expect_pll_ctrl(1, 16'h0009, "PLL_CTRL after reset");
       reg_write(1, TOP, T_PLL_CTRL, 16'h0009 | (5 << 6), status);
       for (int i = 0; i < 40; i++) begin
         reg_read(1, TOP, T_STATUS, value);
@@ -587,7 +596,7 @@ package noosa_tb_seq;
       end
       if (value[1:0] != 2'b01)
         error($sformatf("top STATUS %04h after a PLL_CTRL write", value));
-      expect_read(4, TOP, T_PLL_CTRL, 16'h0009 | (5 << 6), "PLL_CTRL");
+      expect_pll_ctrl(4, 16'h0009 | (5 << 6), "PLL_CTRL");
 
       // slice STATUS, from own and other links
       $display("%0.0f ns slice STATUS, from own and other links", $realtime);
@@ -931,7 +940,7 @@ package noosa_tb_seq;
       async_window = 1'b0;
       check_status_reads("after pin reset in traffic");
       check_entries_cleared(4, "after pin reset in traffic");
-      expect_read(2, TOP, T_PLL_CTRL, 16'h0009, "PLL_CTRL after pin reset");
+      expect_pll_ctrl(2, 16'h0009, "PLL_CTRL after pin reset");
       drain(100);
 
       // pin reset alone, idle
@@ -962,7 +971,7 @@ package noosa_tb_seq;
       $display("%0.0f ns soft reset alone, idle", $realtime);
       soft_reset(3);
       check_status_reads("after idle soft reset");
-      expect_read(1, TOP, T_PLL_CTRL, 16'h0009 | (6 << 6), "PLL_CTRL after soft reset");
+      expect_pll_ctrl(1, 16'h0009 | (6 << 6), "PLL_CTRL after soft reset");
 
       // soft reset in mid-traffic, one receive packet cut after word 0
       $display("%0.0f ns soft reset in mid-traffic, one receive packet cut after word 0", $realtime);
@@ -1042,9 +1051,9 @@ package noosa_tb_seq;
       // BYPASS reads back; a change of the PLL controls may take lock away
       $display("%0.0f ns BYPASS reads back after the PLL settles again", $realtime);
       pll_write(16'h0409);
-      expect_read(1, TOP, T_PLL_CTRL, 16'h0409, "PLL_CTRL with BYPASS set");
+      expect_pll_ctrl(1, 16'h0409, "PLL_CTRL with BYPASS set");
       pll_write(16'h0009);
-      expect_read(2, TOP, T_PLL_CTRL, 16'h0009, "PLL_CTRL with BYPASS clear");
+      expect_pll_ctrl(2, 16'h0009, "PLL_CTRL with BYPASS clear");
     endtask
 
     // Write PLL_CTRL from link 0 and wait for the core if lock is lost
