@@ -427,7 +427,10 @@ module noosa_link_partner
         end
       end
       default: begin
-        inject_request[l] = 1'b0;
+        if (inject_repeat[l] > 0)
+          inject_repeat[l]--;
+        else
+          inject_request[l] = 1'b0;
         if (pk_kind >= 2)
           expect_bad[l]++;
         else

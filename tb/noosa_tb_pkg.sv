@@ -188,6 +188,7 @@ package noosa_tb_pkg;
   int inject_kind [LINKS];
   int inject_length [LINKS];
   bit inject_uses_credit [LINKS];
+  int inject_repeat [LINKS];
   int expect_bad [LINKS];
   int expect_unknown [LINKS];
 
@@ -296,6 +297,7 @@ package noosa_tb_pkg;
       inject_kind[l] = 0;
       inject_length[l] = 0;
       inject_uses_credit[l] = 1'b0;
+      inject_repeat[l] = 0;
       expect_bad[l] = 0;
       expect_unknown[l] = 0;
       cfg_pending[l] = 1'b0;

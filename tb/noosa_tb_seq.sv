@@ -718,6 +718,7 @@ package noosa_tb_seq;
       int status;
       logic [31:0] response;
       int result;
+      watchdog_ns = 100000.0;
       power_on(60.0);
       open_set(4, 0, 1, 1'b0);
 
@@ -857,6 +858,25 @@ package noosa_tb_seq;
         expect_read(l, l, R_BAD, 0, "BAD after a write");
         expect_read(l, l, R_UNKNOWN, 0, "UNKNOWN after a write");
       end
+
+      // Carry BAD past 0x7FFF on every link
+      $display("%0.0f ns BAD counts past 0x7FFF on every link", $realtime);
+      traffic(M_OFF, PICK_ORDER, 0);
+      drain(2000);
+      for (int l = 0; l < LINKS; l++) begin
+        inject_uses_credit[l] = 1'b0;
+        inject_tag[l] = 10'h300 + l;
+        inject_kind[l] = 2 + l % 2;
+        inject_length[l] = l;
+        inject_repeat[l] = 16'h8000 - expect_bad[l];
+        inject_request[l] = 1'b1;
+      end
+      for (int l = 0; l < LINKS; l++)
+        while (inject_request[l])
+          cycles(16);
+      cycles(4);
+      for (int l = 0; l < LINKS; l++)
+        expect_read(l, l, R_BAD, expect_bad[l], "BAD past 0x7FFF");
       wind_down("errors");
     endtask
 
