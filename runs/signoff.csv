@@ -16,3 +16,20 @@ slice,setup_slack_ns,0.02087
 slice,synth_cells,22206
 slice,timed_endpoints,24454
 slice,wire_length_um,190381
+top,bench_latency_cycles,16
+top,bench_packets_per_kcycle,500
+top,bench_window_end_ns,7299
+top,bench_window_start_ns,2855
+top,cell_area_um2,2608.29
+top,core_area_um2,175528
+top,die_area_um2,177432
+top,excepted_endpoints,176
+top,exceptions,25
+top,hold_slack_ns,0.007582
+top,max_delays_ns,1.111
+top,period_ns,10
+top,power_mw,288.457
+top,setup_slack_ns,0.030404
+top,synth_cells,10254
+top,timed_endpoints,11904
+top,wire_length_um,382188
