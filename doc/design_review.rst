@@ -424,3 +424,85 @@ test.
      - Add the assertion in the queue manager.
      - no bench run, since the assertion is not written: it would stand in
        the queue manager and meet the same random start as the one of D2.
+
+
+Surviving mutants
+=================
+
+The sign-off command's mutant draws of run 010-release left four mutants
+alive at each level. Each got a new check in the testbench where the
+specification gives behaviour that the mutant breaks. The others behave
+exactly as the correct design does at the ports, and are listed here with
+the reason. The level and the line of RTL name each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 30 28
+
+   * - Level
+     - Mutant
+     - Why the bench missed it
+     - Test now, or reason for none
+   * - top
+     - ``noosa_top.sv`` (``u_pll`` connection): bit 1 of the PLL trim stuck
+       at 1 on the ``TRIM`` pin
+     - The bench read ``PLL_CTRL`` back from the core-side copy only.
+     - ``config``, ``reset_pin``, ``reset_soft`` and ``reset_lock`` compare
+       the PLL's ``DIV``, ``TRIM`` and ``BYPASS`` pins with each read of
+       ``PLL_CTRL``. The mutant, applied by hand, fails three runs.
+   * - top
+     - ``noosa_slice.sv`` (``bad_count``): bit 15 of the counting path
+       stuck at 0, in slice 5
+     - No run counted more than 32,767 bad packets.
+     - ``errors`` carries every slice's ``BAD`` counter to 0x8001 and reads
+       it back. The mutant, applied by hand, fails on link 5. The run grew
+       from 0.6 s to about 15 s, so the bench's twelve runs take about 33 s
+       of their 40 s.
+   * - top
+     - ``noosa_qm.sv`` free list: the clear decode of one buffer inverted
+       (slice 5); one search bit stuck at 0 (slice 0); one node of the
+       search tree stuck at 0 (slice 7)
+     - Each hides one or two buffers from the free list for good. The
+       lending rule keeps at least two buffers unpromised, so at most 510 of
+       the 512 are ever needed and the pool never runs short. ``FREE``
+       counts apart from the bitmap and still reads correctly.
+     - None at the ports. The ``pool`` run already holds 509 buffers in
+       every slice, and fails when several buffers in both pairs are hidden.
+       An assertion in the queue manager that the bitmap's free count and
+       the valid spares equal ``FREE`` would catch all three, and is not
+       written.
+   * - slice
+     - ``noosa_qm.sv`` (connection table): a lost reset of the entries'
+       destinations
+     - The simulator starts every register at 0, so a read after power-on
+       cannot see it.
+     - ``reset_pin``, ``reset_soft`` and ``reset_lock`` read ``CONN`` 0 to 3
+       of every slice after each reset in mid-traffic, when those entries
+       had held destinations, and expect 0. The mutant, applied by hand,
+       fails all three.
+   * - slice
+     - ``noosa_qm.sv`` (connection state): an open that checks the state of
+       entry i^1 in place of entry i while its tail buffer is allocated
+     - The term acts only when a configuration response leaves during the
+       2 or 3 cycles of an open's tail allocation. One configuration packet
+       per link is in flight, and its response comes about ten cycles after
+       the write, so the two never meet (2,743 open-pending cycles and 2,232
+       responses in ``pool``, none together).
+     - None: the mutant is equivalent under the link protocol. The term
+       would act only for a partner that sends a configuration packet
+       without a credit.
+   * - slice
+     - ``noosa_sched.sv`` (pending queue): the write select of slot 2 stuck
+       at 1
+     - A push never meets a full queue without a pop, so slot 2 is written
+       only while it holds nothing valid. A shadow queue over all twelve
+       runs never differed (166,543 full cycles in ``uniform``). The same
+       fault on slot 0 or 1 fails four and three runs.
+     - None: the compare for the last slot is redundant.
+   * - slice
+     - ``clock_gate.sv``: the test enable of one egress slot's clock gate
+       stuck at 0
+     - ``test_mode`` is 0 in every functional run, so the enable is 0
+       either way, and the RTL has no scan path to observe.
+     - None in the bench. Test mode is exercised only by the scan shift
+       simulation on the layouts, which does not cover this RTL mutant.

@@ -164,3 +164,27 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 0
      - see the record
      - 574.9 x 308.6 um die
+   * - top-09-grid-abstract
+     - grid C, slice abstract cuts, sign-off (DRC cut off)
+     - +18.5 (flat, slow)
+     - 0
+     - +6.2 (flat, fast)
+     - 0
+     - 0 of 152 windows read
+     - 574.9 x 308.6 um die
+   * - 010-release (slice)
+     - make signoff from a clean checkout (SIGNOFF PASS)
+     - +20.9
+     - 0
+     - +4.3
+     - 0
+     - 0 (37 windows)
+     - 16,188 die (49.6%)
+   * - 010-release (top)
+     - make signoff from a clean checkout (SIGNOFF PASS with --record)
+     - +30.4 (top); +18.5 (flat, slow)
+     - 0
+     - +7.6 (top); +6.2 (flat, fast)
+     - 10 edges over the adjusted capacity, all with free tracks
+     - 0 (360 windows)
+     - 574.9 x 308.6 um die

@@ -17,21 +17,24 @@ integration notes are doc/integration.rst.
 
 ## Status
 
-The design is not signed off. The slice passes a whole run of the
-sign-off command (SIGNOFF PASS, run 009-final-signoff, on the layout of
-commit 26ca683). The top is routed to GDS and passes most of its checks, but
-its static IR drop is over the top's share, and flat timing in mode shift
-and the forwarded link clocks' phase are still open; signoff/pending
-lists each miss with its figure and cause. Every figure below names the run
-that made it; runs/runs.rst holds the table of runs.
+Both levels pass a whole run of the sign-off command (SIGNOFF PASS), on the
+layouts that `make signoff` built from a clean checkout of commit b788668
+(run 010-release), and every one of the project's own checks passed in that
+run. The signoff/pending list is empty. Every figure below names the run that
+made it; runs/runs.rst holds the table of runs.
 
 The RTL is frozen at commit 0624d07 (with the queue manager fix of commit
 1fcf032 before it): the slice at 32 connections, the top and the PLL views.
-A later change of the RTL needs a reason from a report, a review or a
-failing test. At 50% utilization the slice's outline is 121.1 x 133.7 um,
-and the top's, with two rows of four slices, 8.5 to 8.9 um channels, a
-spine sized from the buses and a 62 um west column for the PLL, is
-574.9 x 308.6 um.
+The only RTL change since then adds the latency assertions of review finding
+R8 to the top (commits 0e45a45 and 520655a), and synthesis gives the same
+netlist with them. A later change of the RTL needs a reason from a report, a
+review or a failing test. At 50% utilization the slice's outline is
+121.1 x 133.7 um, and the top's, with two rows of four slices, 8.5 to 8.9 um
+channels, a spine sized from the buses and a 62 um west column for the PLL,
+is 574.9 x 308.6 um.
+
+Known weaknesses are listed in doc/design_review.rst. The surviving mutants
+of both levels' draws are named there with the tests that aim at them.
 
 The tools that build and check the design are named only in tools/; its
 README.rst gives their versions and the step that each one runs. The
@@ -41,34 +44,35 @@ specification.
 
 ## Targets and results
 
-Runs: `slice-final` and `top-final` are the whole sign-off runs of record
-009-final-signoff on the layouts of commit 26ca683; `checks` are the
-project's own checks of the same record; `flow` figures are the top flow's
-own reports (`make report-top`, record top-06-route and later), which the
-sign-off run confirmed where it timed the same paths.
+Runs: `slice` and `top` are the whole sign-off runs of record 010-release
+(for the top, its recording run); `checks` are the project's own checks of
+`make signoff` in the same record; `flow` figures are the top flow's own
+reports.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup 35 ps and hold 10 ps of uncertainty | slice: setup +20.9 ps, hold +4.3 ps; top: setup and hold met in both modes at slow, typical and fast | slice-final, top-final |
-| modes | func and scan shift with the PLL bypassed | both timed at three corners at each level | slice-final, top-final |
-| link port budgets | 445 ps in and out | held by the top's constraints (check sdc passes) | top-final |
-| scan pin budgets | 50% of their period | held by the top's constraints (check sdc passes) | top-final |
-| throughput per slice and direction | at least 500 packets per 1,000 cycles | 500, least over slices and directions | bench `workload` |
-| request to grant, payload read to egress | 4 and 7 cycles | 3 and 5 cycles by the pipeline; measured end to end only (16 cycles from a receive word 1 to a transmit word 0, against 18) | bench `uniform` |
-| slice utilization | 50% | 49.6% (sign-off and the project's count) | slice-final, checks |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup 35 ps and hold 10 ps of uncertainty | slice: setup +20.9 ps, hold +4.3 ps; top: setup +30.4 ps, hold +7.6 ps; both modes at slow, typical and fast | slice, top |
+| modes | func and scan shift with the PLL bypassed | both timed at three corners at each level | slice, top |
+| link port budgets | 445 ps in and out | held by the top's constraints (check sdc passes) | top |
+| scan pin budgets | 50% of their period | held by the top's constraints (check sdc passes) | top |
+| throughput per slice and direction | at least 500 packets per 1,000 cycles | 500, least over slices and directions | slice, top (bench `workload`) |
+| request to grant, payload read to egress | 4 and 7 cycles | asserted in every bench run at RTL and gate level (3 and 5 cycles by the pipeline); a slowed allocator and a late crossbar planted as faults are caught | top (bench, gatesim, faults) |
+| slice utilization | 50% | 49.6% (sign-off and the project's count) | slice, checks |
 | channels between slices | at most 12 um | 8.48 and 8.91 um | checks |
-| insertion delay, PLL output to every flop and SRAM | at most 595 ps | 538.0 ps at the latest of 48,387 clock pins (flat timing, slow, late); 562.3 ps in the top flow's own report | checks, flow |
-| SLVT share | at most 32% of cells | 10.0% of a slice, 8.2% of the top, 9.9% overall | checks |
-| static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.34%; top 6.53% (VDD) and 7.91% (VSS): **missed** | slice-final, top-final |
-| static IR drop, VDDPLL | 2% | 0.51% (3.2 mV at 3 mA) | checks |
+| insertion delay, PLL output to every flop and SRAM | at most 595 ps | 533.5 ps at the latest of 48,387 clock pins (flat timing, slow, late) | checks |
+| forwarded link clocks' phase | reported | +62.0 to +73.7 ps after the mean register arrival (slow), +37.5 to +45.3 ps (fast) | checks |
+| SLVT share | at most 32% of cells | 10.0% of a slice, 4.2% of the top, 9.4% overall | checks |
+| static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.34%; top 1.84% (VDD) and 1.75% (VSS) | slice, top |
+| static IR drop, VDDPLL | 2% | 0.89% (sign-off); 0.51% (3.2 mV at 3 mA, the project's analysis) | top, checks |
 | PLL keep-out | no cell, no signal wire below M6 but its pins, no core strap over PLL and halo | 0, 0, 0 | checks |
 | free M6 tracks over a slice for the top | at least a third | 34.9% | checks |
-| slice size | about 24,000 cells planned (at most 72,000 synthesized) | 22,206 synthesized at 32 connections | slice-final |
-| coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1% | slice-final, top-final |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 and 20; top 26 and 19 | slice-final, top-final |
-| flat timing across both levels | no negative slack | mode func: setup +40.3 ps (slow), hold +19.9 ps (slow) and +6.2 ps (fast), insertion 538 ps; mode shift and the forwarded link clocks' phase not read | checks (`make flat-timing FLAT_MODES=func`) |
-| scan shift through every chain | 18 chains intact with lock toggling | passed on the placed layouts of 08:00 | `make scan-shift` |
-| four-state reset | no control output unknown after reset | passed | `make xcheck` |
+| slice size | about 24,000 cells planned (at most 72,000 synthesized) | 22,206 synthesized at 32 connections | slice |
+| DRC | no class of error beyond a stock block's | 0 (slice 37 of 182 windows, top 360 of 1,798) | slice, top |
+| coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1% | slice, top |
+| mutants caught | 85% of all, 70% in control logic | slice 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | slice, top |
+| flat timing across both levels | no negative slack | func: setup +18.5 ps (slow), hold +6.2 ps (fast); shift: setup +765.3 ps, hold +7.3 ps (fast) | checks |
+| scan shift through every chain | 18 chains intact with lock toggling | passed on the routed layouts, 48,301 scan flops | checks |
+| four-state reset | no control output unknown after reset | passed, 913 samples | checks |
 
 ## Using the repository
 
@@ -96,7 +100,7 @@ only when the content of its inputs changes.
 | folder | contents |
 |---|---|
 | rtl/ | the RTL, one module per file |
-| tb/ | the self-checking testbench and its pending list |
+| tb/ | the self-checking testbench |
 | model/ | the Python reference model and the two protocol models |
 | constraints/ | the constraints of each level, both modes in one file |
 | flow/ | the layout scripts, one per stage, and the checks that read layouts |
