@@ -140,6 +140,13 @@ Supplies
      - west edge, M8, from the PLL's own bump
      - 2.0% (14 mV at 0.7 V, at most 4.7 ohm for 3 mA)
 
+The top's static drop is judged with ``VDD`` and ``VSS`` bumps at a 40 um
+pitch on each rail (116 ``VDD`` and 97 ``VSS`` bumps of 16 um over the core,
+fed at three points on the M9 strap under each), and ``VDDPLL`` at six points
+on its M8 straps at the west edge. Run 010-release measured 1.84% on ``VDD``
+and 1.75% on ``VSS`` with these bumps. A package with a coarser bump pitch, or
+bumps away from the M9 straps, must be analysed again.
+
 The PLL's ``VSS`` comes in on M8 from the west edge with ``VDDPLL`` and joins
 the core grid in metal outside the PLL halo. The block uses M8 and M9 for
 power only, and none of its signals leave above M7. The drops from the
