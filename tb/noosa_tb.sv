@@ -131,9 +131,10 @@ module noosa_tb;
   // Compare the PLL pins with PLL_CTRL
   always @(pll_pins_sample)
     if (rst_n === 1'b1 && test_mode === 1'b0 &&
-        {dut.u_pll.BYPASS, dut.u_pll.TRIM, dut.u_pll.DIV} !== pll_pins_expect[10:0])
+        noosa_pll_bench_pkg::controls !== pll_pins_expect[10:0])
       error($sformatf("%s: PLL pins BYPASS %b TRIM %h DIV %0d, PLL_CTRL reads %04h",
-                      pll_pins_where, dut.u_pll.BYPASS, dut.u_pll.TRIM, dut.u_pll.DIV,
+                      pll_pins_where, noosa_pll_bench_pkg::controls[10],
+                      noosa_pll_bench_pkg::controls[9:6], noosa_pll_bench_pkg::controls[5:0],
                       pll_pins_expect));
 
   // Check handshake falls against the forwarded clock

@@ -20,7 +20,6 @@ module noosa_pll (
   logic [5:0] div_locked;
   logic bypass_locked;
   logic settled;
-  logic unused_trim;
 
   // Alternate half periods of 555 and 556 ps for a 1.111 ns period
   initial begin
@@ -56,7 +55,9 @@ module noosa_pll (
 
   assign CLK_OUT = (BYPASS === 1'b1) ? REF_CLK : vco_clk;
 
-  assign unused_trim = ^TRIM;
+  // Show the controls to the testbench
+  always @(DIV or TRIM or BYPASS)
+    noosa_pll_bench_pkg::controls = {BYPASS, TRIM, DIV};
 
 endmodule
 /* verilator lint_on DECLFILENAME */
