@@ -448,16 +448,19 @@ the reason. The level and the line of RTL name each one.
        at 1 on the ``TRIM`` pin
      - The bench read ``PLL_CTRL`` back from the core-side copy only.
      - ``config``, ``reset_pin``, ``reset_soft`` and ``reset_lock`` compare
-       the PLL's ``DIV``, ``TRIM`` and ``BYPASS`` pins with each read of
-       ``PLL_CTRL``. The mutant, applied by hand, fails three runs.
+       the ``DIV``, ``TRIM`` and ``BYPASS`` controls at the PLL's pins, as
+       its behavioural model shows them to the testbench, with each read of
+       ``PLL_CTRL``. The mutant, applied by hand, fails ``config``,
+       ``reset_pin`` and ``reset_lock``.
    * - top
      - ``noosa_slice.sv`` (``bad_count``): bit 15 of the counting path
        stuck at 0, in slice 5
      - No run counted more than 32,767 bad packets.
      - ``errors`` carries every slice's ``BAD`` counter to 0x8001 and reads
        it back. The mutant, applied by hand, fails on link 5. The run grew
-       from 0.6 s to about 15 s, so the bench's twelve runs take about 33 s
-       of their 40 s.
+       from 0.6 s to about 15 s, so the bench's twelve runs took 35.2 s of
+       simulation against the 40 s allowed (top level, ``--only
+       design,bench`` at commit a61f81b).
    * - top
      - ``noosa_qm.sv`` free list: the clear decode of one buffer inverted
        (slice 5); one search bit stuck at 0 (slice 0); one node of the
