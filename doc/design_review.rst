@@ -430,10 +430,11 @@ Surviving mutants
 =================
 
 The sign-off command's mutant draws of run 010-release left four mutants
-alive at each level. Each got a new check in the testbench where the
-specification gives behaviour that the mutant breaks. The others behave
-exactly as the correct design does at the ports, and are listed here with
-the reason. The level and the line of RTL name each one.
+alive at each level. Three got a new check in the testbench where the
+specification gives behaviour that the mutant breaks, and two of those are
+now caught at the top (28 of 30 in the CI run at commit a61f81b). The
+others behave as the correct design does at the ports, and are listed here
+with the reason. The level and the line of RTL name each one.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +482,14 @@ the reason. The level and the line of RTL name each one.
        cannot see it.
      - ``reset_pin``, ``reset_soft`` and ``reset_lock`` read ``CONN`` 0 to 3
        of every slice after each reset in mid-traffic, when those entries
-       had held destinations, and expect 0. The mutant, applied by hand,
-       fails all three.
+       had held destinations, and expect 0. With the reset of every entry's
+       destination removed by hand, all three fail. The drawn mutant still
+       survives (mutant draw of the CI run at commit a61f81b, and
+       ``reset_pin`` alone with it on reads 0 from entries 0 to 3), so it
+       touches a bit of the reset that these reads do not see, most likely
+       an entry that the reset runs never open. Which bit it is was not
+       traced. A read of every entry after a reset, once every entry has
+       held a destination, is the test still to write.
    * - slice
      - ``noosa_qm.sv`` (connection state): an open that checks the state of
        entry i^1 in place of entry i while its tail buffer is allocated
