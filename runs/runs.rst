@@ -188,3 +188,19 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 10 edges over the adjusted capacity, all with free tracks
      - 0 (360 windows)
      - 574.9 x 308.6 um die
+   * - 011-release-bench (slice)
+     - make signoff from a clean checkout, new checks (SIGNOFF PASS)
+     - +20.9
+     - 0
+     - +4.3
+     - 0
+     - 0 (37 windows)
+     - 16,188 die (49.6%)
+   * - 011-release-bench (top)
+     - make signoff from a clean checkout, new checks (SIGNOFF PASS)
+     - +30.4 (top); +18.5 (flat, slow)
+     - 0
+     - +7.6 (top); +6.2 (flat, fast)
+     - 10 edges over the adjusted capacity, all with free tracks
+     - 0 (360 windows)
+     - 574.9 x 308.6 um die

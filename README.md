@@ -17,11 +17,12 @@ integration notes are doc/integration.rst.
 
 ## Status
 
-Both levels pass a whole run of the sign-off command (SIGNOFF PASS), on the
-layouts that `make signoff` built from a clean checkout of commit b788668
-(run 010-release), and every one of the project's own checks passed in that
-run. The signoff/pending list is empty. Every figure below names the run that
-made it; runs/runs.rst holds the table of runs.
+Both levels pass a whole run of the sign-off command (SIGNOFF PASS, slice
+28 checks and top 31), and every one of the project's own checks passes, in
+run 011-release-bench: `make signoff` on a clean checkout of commit a61f81b,
+which built both levels from synthesis to GDS. The signoff/pending list is
+empty. Every figure below names the run that made it; runs/runs.rst holds
+the table of runs.
 
 The RTL is frozen at commit 0624d07 (with the queue manager fix of commit
 1fcf032 before it): the slice at 32 connections, the top and the PLL views.
@@ -44,10 +45,9 @@ specification.
 
 ## Targets and results
 
-Runs: `slice` and `top` are the whole sign-off runs of record 010-release
-(for the top, its recording run); `checks` are the project's own checks of
-`make signoff` in the same record; `flow` figures are the top flow's own
-reports.
+Runs: `slice` and `top` are the whole sign-off runs of record
+011-release-bench; `checks` are the project's own checks of `make signoff`
+in the same record.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -69,7 +69,8 @@ reports.
 | slice size | about 24,000 cells planned (at most 72,000 synthesized) | 22,206 synthesized at 32 connections | slice |
 | DRC | no class of error beyond a stock block's | 0 (slice 37 of 182 windows, top 360 of 1,798) | slice, top |
 | coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1% | slice, top |
-| mutants caught | 85% of all, 70% in control logic | slice 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | slice, top |
+| mutants caught | 85% of all, 70% in control logic | slice 26 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | slice, top |
+| bench time | twelve runs under 40 s together | 38.2 s at the slice level, 32.0 s at the top | slice, top |
 | flat timing across both levels | no negative slack | func: setup +18.5 ps (slow), hold +6.2 ps (fast); shift: setup +765.3 ps, hold +7.3 ps (fast) | checks |
 | scan shift through every chain | 18 chains intact with lock toggling | passed on the routed layouts, 48,301 scan flops | checks |
 | four-state reset | no control output unknown after reset | passed, 913 samples | checks |
