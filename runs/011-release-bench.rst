@@ -71,7 +71,7 @@ Project checks
 ==============
 
 Every project check passed, and ``make signoff`` ended with ``signoff:
-every level and check passed`` after 111 minutes. Each figure equals that
+every level and check passed`` after 109 minutes. Each figure equals that
 of 010-release:
 
 ::
