@@ -28,7 +28,9 @@ The RTL is frozen at commit 0624d07 (with the queue manager fix of commit
 1fcf032 before it): the slice at 32 connections, the top and the PLL views.
 The only RTL change since then adds the latency assertions of review finding
 R8 to the top (commits 0e45a45 and 520655a), and synthesis gives the same
-netlist with them. A later change of the RTL needs a reason from a report, a
+netlist with them. The PLL's behavioural model shows its controls to the
+testbench since commit a61f81b, which changes none of the PLL views that
+synthesis, layout or timing read. A later change of the RTL needs a reason from a report, a
 review or a failing test. At 50% utilization the slice's outline is
 121.1 x 133.7 um, and the top's, with two rows of four slices, 8.5 to 8.9 um
 channels, a spine sized from the buses and a 62 um west column for the PLL,
