@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_256x32 = 1.0
+
+# Outline at RTL freeze, from the 50% slice utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16200

@@ -61,3 +61,8 @@ macro_mw.noosa_pll = 2.1
 [[goal]]
 figure = "bench_packets_per_kcycle"
 min = 500
+
+# Outline at RTL freeze, from the 50% slice utilization
+[[goal]]
+figure = "die_area_um2"
+max = 177500

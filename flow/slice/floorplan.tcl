@@ -35,28 +35,37 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core at the target utilization of the routed slice
+# The outline is frozen at the one that the 50% utilization gave at RTL freeze
+# (specification, Frozen slice outline): 2,203 sites by 487 rows, a die of 16,188 um2.
 # Taps, repair, the clock tree and hold repair add cells: in run 007 the standard cells grew by
-# 15% from the scan netlist to routing, so they are counted 15% larger here.
-set utilization 0.50
+# 15% from the scan netlist to routing, so the netlist's cells are counted 15% larger here to
+# show the utilization that they are expected to reach inside the frozen outline.
+set frozen_sites 2203
+set frozen_rows 487
 set growth 1.15
-set core_area [expr {($macro_area + $cell_area * $growth) / $utilization}]
+set sram_height 42.0
 
 # Stack three memories in each column above a strip of rows along the spine edge
 # Four rows between two memories leave the router room for the pins at a memory's top edge,
 # whose wires would otherwise touch the obstruction of the memory above. The strip's first two
 # rows lie more than the 2 um halo below the memories, so they run the full width: the core is
 # the outline of the rows, and without it the memory columns would fall outside the core.
-set sram_height 42.0
 set sram_gap [expr {4 * $row_height}]
 set spine_strip [expr {12 * $row_height}]
-set core_height [expr {ceil(($spine_strip + 3 * $sram_height + 2 * $sram_gap) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_height [expr {$frozen_rows * $row_height}]
+set core_width [expr {$frozen_sites * $site_width}]
+if {$spine_strip + 3 * $sram_height + 2 * $sram_gap > $core_height + 1e-6} {
+    error "floorplan: the memory columns do not fit the frozen core height"
+}
+set expected [expr {($macro_area + $cell_area * $growth) / ($core_width * $core_height)}]
+if {$expected > 0.60} {
+    error "floorplan: the netlist would fill [format %.1f [expr {100 * $expected}]]% of the frozen core; it must fit inside the frozen outline"
+}
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts "floorplan: cells [format %.1f $cell_area] um2, memories [format %.1f $macro_area] um2"
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um at [expr {$utilization * 100}]%"
+puts "floorplan: frozen core [format %.3f $core_width] x [format %.3f $core_height] um, expected utilization [format %.1f [expr {100 * $expected}]]%"
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
