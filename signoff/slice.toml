@@ -58,6 +58,15 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The PLL's committed views equal a fresh build from their generator (make pll-views)
+[[rebuilt]]
+committed = "views/noosa_pll*.lef"
+built = "build/pll_views/noosa_pll*.lef"
+
+[[rebuilt]]
+committed = "views/noosa_pll_*.lib"
+built = "build/pll_views/noosa_pll_*.lib"
+
 # The top's bench runs the slice in place, beside the PLL's behavioural model
 [[macro]]
 name = "noosa_pll"

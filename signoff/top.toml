@@ -27,6 +27,15 @@ lef = "$slice/noosa_slice.lef"
 gds = "$slice/noosa_slice.gds"
 lib = { slow = "$slice/noosa_slice_ss.lib", typical = "$slice/noosa_slice_tt.lib", fast = "$slice/noosa_slice_ff.lib" }
 
+# The PLL's committed views equal a fresh build from their generator (make pll-views)
+[[rebuilt]]
+committed = "views/noosa_pll*.lef"
+built = "build/pll_views/noosa_pll*.lef"
+
+[[rebuilt]]
+committed = "views/noosa_pll_*.lib"
+built = "build/pll_views/noosa_pll_*.lib"
+
 [[macro]]
 name = "noosa_pll"
 lef = "views/noosa_pll.lef"
