@@ -13,6 +13,7 @@ LOGS = "build/ci"
 # flow through placement with the checks that read its result. Steps of a group run in order.
 FUNCTION = [
     ("lock", "signoff lock"),
+    ("pll views", "make pll-views && signoff run signoff/top.toml --only rebuilt -j 2 --out build/ci/pll_views"),
     ("slice function", "signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/slice_function"),
     ("top function", "signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top_function"),
 ]
