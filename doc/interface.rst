@@ -425,7 +425,9 @@ configuration credit (tag 0x3FF) has priority. It is issued once after
 configuration response, and again when a configuration packet is dropped as
 malformed, so each link has at most one configuration packet in flight. The
 first credit of a newly opened connection comes at the earliest two cycles
-after word 1 of its OK response has been driven on the transmit link. Connection credits are issued for OPEN connections by the rules in
+after word 1 of its OK response has been driven on the transmit link, or two
+cycles after its tail buffer is written when the response left first.
+Connection credits are issued for OPEN connections by the rules in
 Noosa-EXP specification, Connections, credits and lending.
 
 Transmit direction
@@ -713,9 +715,9 @@ another entry that is not CLOSED uses the tag, or within about two cycles of
 the previous accepted open, while its tail buffer is being allocated. A write
 with [15] = 0, and a write to an address from ``CONNECTIONS`` to 0x1F,
 changes nothing and clears ``STATUS[0]``, since only an EOC closes a
-connection. The entry becomes OPEN when
-this slice's egress has sent word 1 of the response to the open, and it
-receives credits only from then on.
+connection. The entry becomes OPEN once this slice's egress has sent word 1
+of the response to the open and the entry's tail buffer has been written,
+whichever comes last, and it receives credits only from then on.
 
 Top registers (target 8)
 ------------------------
@@ -849,6 +851,11 @@ Concurrent requests
      - Refused (status 1). Accesses of the configuration unit are about ten
        cycles apart, so this happens only when the tail allocation has to
        wait for a free buffer.
+   * - the response to an open leaves before the entry's tail buffer is
+       written
+     - The queue manager keeps a record of the response, and the entry
+       becomes OPEN one edge after the tail write. No credit is issued for
+       it before then.
    * - configuration requests from two slices in one cycle
      - Served one after the other, round robin. The order is free, and each
        request waits with ``cfg_up_valid`` high until its ``cfg_up_ack``.

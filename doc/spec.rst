@@ -320,8 +320,10 @@ Every SRAM is single-ported. The access schedule is as follows:
 
 The free list is a 512-bit bitmap in flops, one half per bank pair, with
 one prefetched spare buffer per pair. An enqueue takes the spare of pair 0,
-or that of pair 1 when pair 0 has none. A spare reloads at the edge that takes
-it, with the lowest-numbered free buffer of its pair. A buffer freed at an
+or that of pair 1 when pair 0 has none, in the cycle after its word 1 is
+registered, even when its write then waits for a read. A spare reloads at the
+edge that takes it, or at the first edge at which its pair has a free buffer,
+with the lowest-numbered free buffer of its pair. A buffer freed at an
 edge is in the bitmap after that edge, so the search of that cycle does not
 see it. An open takes its tail buffer straight from the search result of a
 pair whose spare is valid and not taken in that cycle, so a steady receive
@@ -356,8 +358,8 @@ open an entry, and only an EOC packet from the link partner closes one.
      - accepted open write
      - OPENING
    * - OPENING
-     - this slice's egress sends word 1 of the next configuration response,
-       and the tail buffer has been allocated
+     - this slice's egress has sent word 1 of the next configuration
+       response, and the tail buffer has been written to head and tail
      - OPEN
    * - OPEN
      - EOC packet arrives on the tag
@@ -373,8 +375,15 @@ two cycles when a pair has a spare buffer that no enqueue takes in the first
 of them. The tail buffer becomes the entry's head and tail one edge after it
 is taken from the free list. Connection writes are taken only from a
 configuration packet that arrived on the same slice's link, so the next
-response that this slice sends is the one for the open, and it leaves the
-egress about ten cycles after the write, long after the tail is in place.
+response that this slice sends is the one for the open. It normally leaves
+the egress about ten cycles after the write, long after the tail is in place,
+and the entry becomes OPEN at the edge after the response is sent.
+
+When the allocation has to wait for a free buffer, the response can leave
+first. The queue manager then keeps a record of it until the next accepted
+open, and the entry becomes OPEN one edge after its tail buffer is written.
+In either order the entry never becomes OPEN, and so never receives a
+credit, before its tail is in place.
 
 Receive credits
 ---------------
