@@ -11,7 +11,8 @@ MODELS := credit qm_pipeline
 
 # Each switch below must make its model fail, so the checks are seen to bite.
 MODEL_FAULTS := credit.NO_EOC_DISCARD credit.NO_SLOT_CHECK credit.U_OPEN_ENTRIES_ONLY \
-  qm_pipeline.WRITE_OTHER_BUFFER_ON_COLLISION
+  qm_pipeline.WRITE_OTHER_BUFFER_ON_COLLISION qm_pipeline.EARLY_OPEN_RESPONSE \
+  qm_pipeline.FORGET_EARLY_RESPONSE
 
 RUMUR_FLAGS := --deadlock-detection stuck --pack-state off --threads $(MODEL_THREADS)
 MODEL_CFLAGS := -O2 -mcx16
