@@ -108,16 +108,24 @@ Queue manager pipeline model
 
 ``qm_pipeline.m`` is a cycle model. One rule is one clock edge, chosen among the
 inputs of that cycle: a word 1 registered for a connection (data or EOC), a
-grant for a connection, and an open write. Word 1 comes at most every second
-cycle, and so do grants. A grant names a connection that has a written packet
-not yet granted, which stands for the scheduler's rule that a packet is
-requested only after its enqueue write.
+grant for a connection, an open write, and word 1 of the open's response
+leaving the egress. Word 1 comes at most every second cycle, and so do grants.
+A grant names a connection that has a written packet not yet granted, which
+stands for the scheduler's rule that a packet is requested only after its
+enqueue write. An open is taken only for a CLOSED entry while no tail
+allocation is under way and no response is due, which stands for the
+refusal of such opens and for the one configuration credit. The response may
+leave in any cycle after its open is accepted. In the RTL it takes about ten
+cycles, and the freedom of the model covers the case in which the allocation
+waits for a free buffer and the response leaves first.
 
 The model holds the head and tail tables, the packet count per connection, the
-payload and link entry of each buffer, the free bitmap, the prefetch register,
-and the pipeline registers: the input register, the holding register for a
-delayed write, the slice grant register and the read address register. Buffer
-``p`` is in pair ``p mod 2``.
+payload and link entry of each buffer, the free bitmap, one spare per pair,
+the open's allocation registers (pending, connection, write and tail), the
+record of a response, and the pipeline registers: the input register, the
+holding register for a delayed write, the slice grant register and the read
+address register. Buffer ``p`` is in pair ``p mod 2``. Every rule takes its
+decisions from the values before the edge, as the RTL does.
 
 The pipeline follows these rules:
 
@@ -126,16 +134,28 @@ The pipeline follows these rules:
   link entry's next pointer, the count drops and the buffer returns to the
   bitmap. A second grant of the same connection two cycles later reads the new
   head.
-* The write of a registered packet goes to its connection's tail in the next
-  cycle, payload and link entry together, with the prefetched buffer as the new
-  tail. If a read of the same pair happens in that cycle, the write waits one
-  cycle in the holding register, still for the same tail.
+* An enqueue takes the spare of pair 0, or that of pair 1 when pair 0 has
+  none, as the new tail in the cycle after its word 1 is registered. The write
+  goes to the old tail in that cycle, payload and link entry together. If a
+  read of the same pair happens in that cycle, the write waits one cycle in
+  the holding register, with the old tail and the next pointer it was given.
+  The spare is taken and the packet counted in the first cycle either way.
+* Each cycle the bitmap half of each pair is searched for its lowest free
+  buffer. A spare reloads from that search at the edge that takes it, or at
+  the first edge at which its pair has a free buffer.
+* An open takes the search result of a pair whose spare is valid and not taken
+  in that cycle, pair 0 first, and writes it to head and tail one edge later.
+  The allocation starts one cycle after the open is accepted at the earliest.
+* The entry becomes OPEN at the edge that ends the cycle of its response if the
+  tail is written by then. A response that leaves earlier is kept on record
+  until the next accepted open, and the entry becomes OPEN one edge after the
+  tail write.
 * The dequeue of an EOC frees its buffer and the tail at the same edge and
   closes the connection.
 
-A packet may arrive only while the free buffers exceed the buffers already
-claimed by registered packets and opens. That stands for the credit rule, which
-the credit model checks.
+A packet may arrive only while the free buffers, spares included, exceed the
+buffers already claimed by a registered packet and by an open whose tail is
+not yet taken. That stands for the credit rule, which the credit model checks.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -149,14 +169,26 @@ the credit model checks.
    * - ``SEQUENCES``
      - 3
 
-The invariants are: every buffer is owned by exactly one of the bitmap, the
-prefetch register, a queue and a tail, each queue holds its packets in sequence
-order with an empty tail, free buffers hold no packet, and granted packets never
-exceed written ones. Errors are raised for a read of a buffer without a packet,
-a read that is not the head, a packet out of order, a write into a full tail,
-a write without a prefetched buffer, a held write that meets a second read of
-its pair, and a buffer freed twice. The liveness property states that from every
-state the pipeline can drain with every open completed.
+The invariants are:
+
+* every buffer is owned by exactly one of the bitmap, a spare, the open's tail
+  register, a queue and a tail,
+* each queue holds its packets in sequence order with an empty tail, a held
+  packet counting as written to its buffer,
+* free buffers hold no packet,
+* granted packets never exceed written ones,
+* no entry is OPEN while its tail is unwritten (``OPEN only with the tail
+  written``),
+* no entry is OPEN before its response has left (``OPEN only after the
+  response``),
+* an entry that is still OPENING after its response has left and its tail is
+  written has the response on record (``response kept until OPEN``).
+
+Errors are raised for a read of a buffer without a packet, a read that is not
+the head, a packet out of order, a write into a full tail, an enqueue without
+a spare, a held write that meets a second read of its pair, and a buffer freed
+twice. The liveness property states that from every state the pipeline can
+drain with every open completed.
 
 Running the models
 ------------------
@@ -187,14 +219,25 @@ so you can see that the checks find the fault. The logs are in ``build/model``
      - free buffers cover issued credits
    * - qm_pipeline
      - ``WRITE_OTHER_BUFFER_ON_COLLISION``
-     - on a pair collision the packet goes to the prefetched buffer
+     - on a pair collision the packet goes to the new tail
      - queue data in order
+   * - qm_pipeline
+     - ``EARLY_OPEN_RESPONSE``
+     - the entry becomes OPEN at its response without waiting for the tail
+       write
+     - OPEN only with the tail written
+   * - qm_pipeline
+     - ``FORGET_EARLY_RESPONSE``
+     - a response that leaves before the tail write is not kept, as in the
+       RTL before the record was added
+     - response kept until OPEN
 
 Results
 -------
 
-Both models passed in the ``make model`` run of 2026-12-21 on ``credit.m`` and
-``qm_pipeline.m`` as they stand in ``model/protocol``, with 4 threads.
+Both models passed in the ``make model`` run on commit 8f4810e, with 4
+threads. The whole target, with the six fault copies and the compilation of
+every verifier, took 3 min 42 s.
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +249,17 @@ Both models passed in the ``make model`` run of 2026-12-21 on ``credit.m`` and
    * - ``credit.m``
      - 6,329,470
      - 37,267,106
-     - 97 s
+     - 140 s
    * - ``qm_pipeline.m``
-     - 51,157
-     - 143,967
-     - 3 s
+     - 74,630
+     - 230,826
+     - 12 s
 
-Every fault copy stopped on the error listed above within a second.
+Every fault copy stopped on the error listed above within a second. The credit
+model is unchanged and explored the same states as before, in 97 s on a less
+loaded machine. Most of the pipeline model's time goes to the liveness
+property. With one prefetch register in place of the two spares and the
+open's allocation registers, it explored 51,157 states.
 
 What the models found
 ---------------------
@@ -231,10 +278,21 @@ ingress has not taken is discarded, and the credit sweep cancels its credit. An
 early run of the credit model with two sequence numbers showed the next packet
 of that connection arriving in its place. The partner must therefore resend it.
 
-An open and an enqueue can want a new buffer at the same edge. The pipeline
-model found the open and a delayed write racing for the one prefetched buffer
-with the free list down to its last buffer. The arrival rule of the model was
-corrected to count the open's claim, and the rule below fixes the order.
+An open and an enqueue can want a new buffer at the same edge. An earlier
+version of the pipeline model, with one prefetch register, found the open and
+a delayed write racing for it with the free list down to its last buffer. The
+arrival rule of the model was corrected to count the open's claim. The RTL
+avoids the race by giving the open a search result that no spare needs, and
+the model now checks that allocation.
+
+The response to an open must be kept when it leaves before the tail is
+written. Without the record, the entry stays OPENING after its tail write.
+The drain property does not catch this in the model, because the RTL moves
+every waiting OPENING entry on any configuration response, and the next open
+brings one. The invariant ``response kept until OPEN`` was added to catch it
+at the edge where the record is lost. The RTL without the record would leave
+the entry waiting for the next configuration response that the slice sends,
+with no credit for its connection until then.
 
 Rules for the specification
 ---------------------------
@@ -253,12 +311,14 @@ Rules for the specification
 * Receive credits, configuration responses and transmitted packets reach the
   partner in the order the slice sent them. The first credit of a newly opened
   tag therefore follows its OK response.
-* The prefetch register reloads at the edge that takes it, with the
-  lowest-numbered buffer of the bitmap. A buffer freed at an edge is in the
-  bitmap after that edge.
-* The tail of an OPENING connection is taken from the prefetch register at the
-  first edge at which no enqueue write takes it. The connection must not
-  become OPEN before that.
+* The spare of each pair reloads at the edge that takes it, or at the first
+  edge at which its pair has a free buffer, with the lowest-numbered buffer
+  of its half of the bitmap. A buffer freed at an edge is in the bitmap after
+  that edge.
+* The tail of an OPENING connection is taken from the search result of a pair
+  whose spare is valid and not taken in that cycle, and written to head and
+  tail one edge later. The connection must not become OPEN before that write,
+  and a response that leaves earlier must be kept until then.
 * A held write is never met by a second read of its pair. The RTL should assert
   this, since it holds only while grants come at most every second cycle.
 
@@ -287,3 +347,13 @@ What the models leave out
 * The pipeline model has no reset. It abstracts credits as a claim on free
   buffers and the scheduler and allocator as grants. A run with 6 buffers did
   not finish within four minutes.
+* The pipeline model sends only the open's own response. In the RTL any
+  configuration response of the slice, a refusal or a register access among
+  them, sets the record and moves a waiting OPENING entry. A response lost
+  to a partner reset, which leaves the entry OPENING until the next response,
+  is not modelled.
+* With 4 buffers each pair has two, so a spare and one search result are all
+  that a pair can offer at once.
+* An enqueue with neither spare valid raises an error in the model, and the
+  arrival rule keeps it from happening. The RTL has no check for it and would
+  take the stale spare of pair 1. It relies on the credit rule alone.
