@@ -1,0 +1,210 @@
+# Hand-off views of both levels and their read-back
+
+VIEWS := $(BUILD)/views
+VIEWS_SLICE := $(VIEWS)/slice
+VIEWS_TOP := $(VIEWS)/top
+VIEWS_WORK := $(VIEWS)/work
+VIEWS_CHECKS := $(VIEWS)/checks
+VIEWS_THREADS := 4
+VIEW_CORNERS := ss tt ff
+SPEF_CORNERS := slow typical fast
+VIEW_MODES := func shift
+TOP_VIEW_LIBS_ss := $(SLICE_VIEW_LIBS_ss) $(TOP_SLICE_VIEWS)/noosa_slice_ss.lib $(TOP_PLL_VIEWS)/noosa_pll_ss.lib
+TOP_VIEW_LIBS_tt := $(SLICE_VIEW_LIBS_tt) $(TOP_SLICE_VIEWS)/noosa_slice_tt.lib $(TOP_PLL_VIEWS)/noosa_pll_tt.lib
+TOP_VIEW_LIBS_ff := $(SLICE_VIEW_LIBS_ff) $(TOP_SLICE_VIEWS)/noosa_slice_ff.lib $(TOP_PLL_VIEWS)/noosa_pll_ff.lib
+SLICE_VIEW_FILES := $(addprefix $(VIEWS_SLICE)/noosa_slice,.gds .lef .v _pg.v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+TOP_VIEW_FILES := $(subst slice,top,$(SLICE_VIEW_FILES))
+VIEW_CHECK_FILES := $(foreach level,slice top,$(VIEWS_CHECKS)/$(level)_model.txt $(VIEWS_CHECKS)/$(level)_gds.txt \
+  $(foreach corner,$(SPEF_CORNERS),$(VIEWS_CHECKS)/$(level)_parasitics_$(corner).txt))
+
+.PHONY: views views-build views-check views-times views-check-fault
+views: views-build views-check views-times
+views-build: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
+views-check: $(VIEW_CHECK_FILES)
+	@grep -h '^check:' $^ | grep -E 'slack|instances|abstract|drivers|PASS|FAIL' | tee $(VIEWS_CHECKS)/summary.txt
+
+$(SLICE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_CHECK_FILES): private THREADS = $(VIEWS_THREADS)
+
+# Timed step: each recipe notes its start, and its end with the time taken
+define step_start
+	@mkdir -p $(VIEWS)/times $(VIEWS_WORK) $(VIEWS_CHECKS) $(VIEWS_SLICE) $(VIEWS_TOP)
+	@date +%s.%N > $(VIEWS)/times/$(1).start
+endef
+define step_end
+	@awk -v start=$$(cat $(VIEWS)/times/$(1).start) -v end=$$(date +%s.%N) \
+	  'BEGIN {printf "%-26s %7.1f s\n", "$(1)", end - start}' | tee $(VIEWS)/times/$(1).txt
+	@rm -f $(VIEWS)/times/$(1).start
+endef
+
+views-times:
+	@cat $(VIEWS)/times/*.txt | tee $(VIEWS)/times.txt | awk '{total += $$2} END {printf "views: %d steps, %.1f s in all\n", NR, total}'
+
+# The routed databases are read by content only: as prerequisites they would start the flows.
+$(VIEWS)/keys/slice: FORCE
+	@test -f $(SLICE_BUILD)/7_route.odb -a -f $(SLICE_BUILD)/7_route.spef -a -f $(SLICE_BUILD)/noosa_slice.gds \
+	  -a -f $(SLICE_BUILD)/noosa_slice.lef \
+	  || { echo "views: no routed slice with its GDS and abstract in $(SLICE_BUILD); run make gds-slice views-slice"; exit 1; }
+	$(call content_key,$(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef $(SLICE_BUILD)/noosa_slice.gds \
+	  $(SLICE_BUILD)/noosa_slice.lef $(SLICE_SDC) $(wildcard flow/views/*) mk/views.mk,$(SLICE_VIEW_LIBS_ss))
+$(VIEWS)/keys/top: FORCE
+	@test -f $(TOP_BUILD)/6_final.odb -a -f $(TOP_BUILD)/6_final.spef -a -f $(TOP_BUILD)/6_final.gds \
+	  || { echo "views: no final top with its GDS in $(TOP_BUILD); run make gds-top"; exit 1; }
+	$(call content_key,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.gds $(TOP_SDC) \
+	  $(foreach corner,$(VIEW_CORNERS),$(TOP_SLICE_VIEWS)/noosa_slice_$(corner).lib $(TOP_PLL_VIEWS)/noosa_pll_$(corner).lib) \
+	  $(wildcard flow/views/*) mk/views.mk,$(SLICE_VIEW_LIBS_ss))
+
+# Layouts
+# The flow's GDS of each level already holds the cells' layouts, and the top's the slices'
+# layouts merged in by the top's GDS step; the read-back below checks that.
+$(VIEWS_SLICE)/noosa_slice.gds: $(VIEWS)/keys/slice
+	$(call step_start,slice_gds)
+	@mkdir -p $(@D)
+	cp $(SLICE_BUILD)/noosa_slice.gds $@
+	$(call step_end,slice_gds)
+
+$(VIEWS_TOP)/noosa_top.gds: $(VIEWS)/keys/top
+	$(call step_start,top_gds)
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/6_final.gds $@
+	$(call step_end,top_gds)
+
+# Abstracts: the slice's own, made for the top, and the top's from its final database
+$(VIEWS_SLICE)/noosa_slice.lef: $(VIEWS)/keys/slice
+	$(call step_start,slice_lef)
+	@mkdir -p $(@D)
+	cp $(SLICE_BUILD)/noosa_slice.lef $@
+	$(call step_end,slice_lef)
+
+$(VIEWS_TOP)/noosa_top.lef: $(VIEWS)/keys/top
+	$(call step_start,top_lef)
+	$(call layout,flow/views/top_lef.tcl,$(VIEWS_WORK)/top_lef.log,VIEW_DB=$(TOP_BUILD)/6_final.odb VIEW_LEF=$@)
+	@grep '^views:' $(VIEWS_WORK)/top_lef.log
+	$(call step_end,top_lef)
+
+# Timing models, one corner a session
+# The slice's are made as for the top, in the constraints' flow mode. The top's are made in
+# shift: in func the core clock starts at the PLL output inside the block, and a func model
+# holds no arc at the link ports. In shift scan_clk reaches the same trees from a port,
+# through the test clock multiplexers at their roots.
+$(VIEWS_SLICE)/noosa_slice_%.lib: $(VIEWS)/keys/slice
+	$(call step_start,slice_lib_$*)
+	$(call layout,flow/views/liberty.tcl,$(VIEWS_WORK)/slice_lib_$*.log,VIEW_BLOCK=noosa_slice VIEW_CORNER=$* \
+	  VIEW_LIBS="$(SLICE_VIEW_LIBS_$*)" VIEW_DB=$(SLICE_BUILD)/7_route.odb VIEW_SPEF=$(SLICE_BUILD)/7_route.spef \
+	  VIEW_SDC=$(SLICE_SDC) VIEW_MODE=flow VIEW_CLOCK=core_clk VIEW_LIB=$@ \
+	  VIEW_ARRIVAL=$(VIEWS_SLICE)/noosa_slice_$*_origin.txt VIEW_WORK=$(VIEWS_WORK))
+	@grep '^views:' $(VIEWS_WORK)/slice_lib_$*.log
+	$(call step_end,slice_lib_$*)
+
+$(VIEWS_TOP)/noosa_top_%.lib: $(VIEWS)/keys/top
+	$(call step_start,top_lib_$*)
+	$(call layout,flow/views/liberty.tcl,$(VIEWS_WORK)/top_lib_$*.log,VIEW_BLOCK=noosa_top VIEW_CORNER=$* \
+	  VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" VIEW_DB=$(TOP_BUILD)/6_final.odb VIEW_SPEF=$(TOP_BUILD)/6_final.spef \
+	  VIEW_SDC=$(TOP_SDC) VIEW_MODE=shift VIEW_CLOCK=scan_clk VIEW_LIB=$@ \
+	  VIEW_ARRIVAL=$(VIEWS_TOP)/noosa_top_$*_origin.txt VIEW_WORK=$(VIEWS_WORK))
+	@grep '^views:' $(VIEWS_WORK)/top_lib_$*.log
+	$(call step_end,top_lib_$*)
+
+# Netlists: for timing without the physical cells, and for LVS with every cell and the supplies
+$(VIEWS_SLICE)/noosa_slice.v $(VIEWS_SLICE)/noosa_slice_pg.v &: $(VIEWS)/keys/slice
+	$(call step_start,slice_netlist)
+	$(call layout,flow/views/netlist.tcl,$(VIEWS_WORK)/slice_netlist.log,VIEW_DB=$(SLICE_BUILD)/7_route.odb \
+	  VIEW_NETLIST=$(VIEWS_SLICE)/noosa_slice.v VIEW_NETLIST_PG=$(VIEWS_SLICE)/noosa_slice_pg.v)
+	@grep '^views:' $(VIEWS_WORK)/slice_netlist.log
+	$(call step_end,slice_netlist)
+
+$(VIEWS_TOP)/noosa_top.v $(VIEWS_TOP)/noosa_top_pg.v &: $(VIEWS)/keys/top
+	$(call step_start,top_netlist)
+	$(call layout,flow/views/netlist.tcl,$(VIEWS_WORK)/top_netlist.log,VIEW_DB=$(TOP_BUILD)/6_final.odb \
+	  VIEW_NETLIST=$(VIEWS_TOP)/noosa_top.v VIEW_NETLIST_PG=$(VIEWS_TOP)/noosa_top_pg.v)
+	@grep '^views:' $(VIEWS_WORK)/top_netlist.log
+	$(call step_end,top_netlist)
+
+# Parasitics per extraction corner
+$(foreach corner,$(SPEF_CORNERS),$(VIEWS_SLICE)/noosa_slice_$(corner).spef) &: $(VIEWS)/keys/slice
+	$(call step_start,slice_spef)
+	$(call layout,flow/views/spef.tcl,$(VIEWS_WORK)/slice_spef.log,VIEW_BLOCK=noosa_slice VIEW_DIR=$(VIEWS_SLICE) \
+	  VIEW_DB=$(SLICE_BUILD)/7_route.odb VIEW_LIBS="$(SLICE_VIEW_LIBS_ss)" VIEW_SDC=$(SLICE_SDC) PLATFORM_DIR=$(PLATFORM_DIR))
+	@grep '^views:' $(VIEWS_WORK)/slice_spef.log
+	$(call step_end,slice_spef)
+
+$(foreach corner,$(SPEF_CORNERS),$(VIEWS_TOP)/noosa_top_$(corner).spef) &: $(VIEWS)/keys/top
+	$(call step_start,top_spef)
+	$(call layout,flow/views/spef.tcl,$(VIEWS_WORK)/top_spef.log,VIEW_BLOCK=noosa_top VIEW_DIR=$(VIEWS_TOP) \
+	  VIEW_DB=$(TOP_BUILD)/6_final.odb VIEW_LIBS="$(TOP_VIEW_LIBS_ss)" VIEW_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR))
+	@grep '^views:' $(VIEWS_WORK)/top_spef.log
+	$(call step_end,top_spef)
+
+# Constraints per mode, as the timer reads them on the extracted wires
+$(VIEWS_SLICE)/noosa_slice_%.sdc: $(VIEWS)/keys/slice
+	$(call step_start,slice_sdc_$*)
+	$(call layout,flow/views/sdc.tcl,$(VIEWS_WORK)/slice_sdc_$*.log,VIEW_MODE=$* VIEW_LIBS="$(SLICE_VIEW_LIBS_ss)" \
+	  VIEW_DB=$(SLICE_BUILD)/7_route.odb VIEW_SPEF=$(SLICE_BUILD)/7_route.spef VIEW_SDC=$(SLICE_SDC) VIEW_OUT=$@)
+	@grep '^views:' $(VIEWS_WORK)/slice_sdc_$*.log
+	$(call step_end,slice_sdc_$*)
+
+$(VIEWS_TOP)/noosa_top_%.sdc: $(VIEWS)/keys/top
+	$(call step_start,top_sdc_$*)
+	$(call layout,flow/views/sdc.tcl,$(VIEWS_WORK)/top_sdc_$*.log,VIEW_MODE=$* VIEW_LIBS="$(TOP_VIEW_LIBS_ss)" \
+	  VIEW_DB=$(TOP_BUILD)/6_final.odb VIEW_SPEF=$(TOP_BUILD)/6_final.spef VIEW_SDC=$(TOP_SDC) VIEW_OUT=$@)
+	@grep '^views:' $(VIEWS_WORK)/top_sdc_$*.log
+	$(call step_end,top_sdc_$*)
+
+# Read-back of the abstract and the slow model in a wrapper, one link input and output against
+# the level's link budget: 485 ps at the slice and 445 ps at the top
+CHECK_TECH_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
+CHECK_SLICE_PORTS := CHECK_CLOCK=clk CHECK_INPUT=rx_valid CHECK_OUTPUT=tx_valid CHECK_BUDGET=485
+CHECK_TOP_PORTS := CHECK_CLOCK=scan_clk CHECK_INPUT=link0_rx_valid CHECK_OUTPUT=link0_tx_valid CHECK_BUDGET=445
+
+# check_model: level, block, abstract, model, budget origin, report, ports
+define check_model
+	$(call layout,flow/views/check_model.tcl,$(basename $(6)).log,TECH_LEF=$(CHECK_TECH_LEF) CHECK_BLOCK=$(2) \
+	  CHECK_LEF=$(3) CHECK_LIB=$(4) CHECK_ARRIVAL=$(5) CHECK_OUT=$(6) CHECK_WRAPPER=flow/views/$(1)_wrapper.v \
+	  CHECK_TOP=$(1)_wrapper $(7))
+	@cat $(6)
+endef
+
+$(VIEWS_CHECKS)/slice_model.txt: $(VIEWS_SLICE)/noosa_slice.lef $(VIEWS_SLICE)/noosa_slice_ss.lib
+	$(call step_start,check_slice_model)
+	$(call check_model,slice,noosa_slice,$<,$(VIEWS_SLICE)/noosa_slice_ss.lib,$(VIEWS_SLICE)/noosa_slice_ss_origin.txt,$@,$(CHECK_SLICE_PORTS))
+	$(call step_end,check_slice_model)
+
+$(VIEWS_CHECKS)/top_model.txt: $(VIEWS_TOP)/noosa_top.lef $(VIEWS_TOP)/noosa_top_ss.lib
+	$(call step_start,check_top_model)
+	$(call check_model,top,noosa_top,$<,$(VIEWS_TOP)/noosa_top_ss.lib,$(VIEWS_TOP)/noosa_top_ss_origin.txt,$@,$(CHECK_TOP_PORTS))
+	$(call step_end,check_top_model)
+
+# Read-back of the layouts: one top cell, and at the top eight slices with the slice's own layout
+$(VIEWS_CHECKS)/slice_gds.txt: $(VIEWS_SLICE)/noosa_slice.gds
+	$(call step_start,check_slice_gds)
+	klayout -zz -r flow/views/check_gds.py -rd gds_file=$< -rd top=noosa_slice -rd slices=0 -rd out=$@
+	$(call step_end,check_slice_gds)
+
+$(VIEWS_CHECKS)/top_gds.txt: $(VIEWS_TOP)/noosa_top.gds $(VIEWS_SLICE)/noosa_slice.gds
+	$(call step_start,check_top_gds)
+	klayout -zz -r flow/views/check_gds.py -rd gds_file=$< -rd top=noosa_top -rd slices=8 \
+	  -rd slice_gds=$(VIEWS_SLICE)/noosa_slice.gds -rd out=$@
+	$(call step_end,check_top_gds)
+
+# Read-back of the netlist and parasitics at each corner
+# check_parasitics: block, corner, netlist, parasitics, report, corner libraries
+define check_parasitics
+	$(call layout,flow/views/check_parasitics.tcl,$(basename $(5)).log,CHECK_BLOCK=$(1) CHECK_CORNER=$(2) \
+	  CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_OUT=$(5) CHECK_LIBS="$(6)")
+	@cat $(5)
+endef
+
+$(VIEWS_CHECKS)/slice_parasitics_%.txt: $(VIEWS_SLICE)/noosa_slice.v $(VIEWS_SLICE)/noosa_slice_%.spef
+	$(call step_start,check_slice_parasitics_$*)
+	$(call check_parasitics,noosa_slice,$*,$<,$(VIEWS_SLICE)/noosa_slice_$*.spef,$@,$(SLICE_VIEW_LIBS_$(SPEF_LIB_$*)))
+	$(call step_end,check_slice_parasitics_$*)
+
+$(VIEWS_CHECKS)/top_parasitics_%.txt: $(VIEWS_TOP)/noosa_top.v $(VIEWS_TOP)/noosa_top_%.spef
+	$(call step_start,check_top_parasitics_$*)
+	$(call check_parasitics,noosa_top,$*,$<,$(VIEWS_TOP)/noosa_top_$*.spef,$@,$(TOP_VIEW_LIBS_$(SPEF_LIB_$*)))
+	$(call step_end,check_top_parasitics_$*)
+
+SPEF_LIB_slow := ss
+SPEF_LIB_typical := tt
+SPEF_LIB_fast := ff
