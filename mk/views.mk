@@ -9,6 +9,7 @@ VIEWS_THREADS := 4
 VIEW_CORNERS := ss tt ff
 SPEF_CORNERS := slow typical fast
 VIEW_MODES := func shift
+VIEW_SCRIPTS := $(addprefix flow/views/,top_lef.tcl liberty.tcl netlist.tcl spef.tcl sdc.tcl) mk/views.mk
 TOP_VIEW_LIBS_ss := $(SLICE_VIEW_LIBS_ss) $(TOP_SLICE_VIEWS)/noosa_slice_ss.lib $(TOP_PLL_VIEWS)/noosa_pll_ss.lib
 TOP_VIEW_LIBS_tt := $(SLICE_VIEW_LIBS_tt) $(TOP_SLICE_VIEWS)/noosa_slice_tt.lib $(TOP_PLL_VIEWS)/noosa_pll_tt.lib
 TOP_VIEW_LIBS_ff := $(SLICE_VIEW_LIBS_ff) $(TOP_SLICE_VIEWS)/noosa_slice_ff.lib $(TOP_PLL_VIEWS)/noosa_pll_ff.lib
@@ -47,13 +48,13 @@ $(VIEWS)/keys/slice: FORCE
 	  -a -f $(SLICE_BUILD)/noosa_slice.lef \
 	  || { echo "views: no routed slice with its GDS and abstract in $(SLICE_BUILD); run make gds-slice views-slice"; exit 1; }
 	$(call content_key,$(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef $(SLICE_BUILD)/noosa_slice.gds \
-	  $(SLICE_BUILD)/noosa_slice.lef $(SLICE_SDC) $(wildcard flow/views/*) mk/views.mk,$(SLICE_VIEW_LIBS_ss))
+	  $(SLICE_BUILD)/noosa_slice.lef $(SLICE_SDC) $(VIEW_SCRIPTS),$(SLICE_VIEW_LIBS_ss))
 $(VIEWS)/keys/top: FORCE
 	@test -f $(TOP_BUILD)/6_final.odb -a -f $(TOP_BUILD)/6_final.spef -a -f $(TOP_BUILD)/6_final.gds \
 	  || { echo "views: no final top with its GDS in $(TOP_BUILD); run make gds-top"; exit 1; }
 	$(call content_key,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.gds $(TOP_SDC) \
 	  $(foreach corner,$(VIEW_CORNERS),$(TOP_SLICE_VIEWS)/noosa_slice_$(corner).lib $(TOP_PLL_VIEWS)/noosa_pll_$(corner).lib) \
-	  $(wildcard flow/views/*) mk/views.mk,$(SLICE_VIEW_LIBS_ss))
+	  $(VIEW_SCRIPTS),$(SLICE_VIEW_LIBS_ss))
 
 # Layouts
 # The flow's GDS of each level already holds the cells' layouts, and the top's the slices'
@@ -154,8 +155,8 @@ $(VIEWS_TOP)/noosa_top_%.sdc: $(VIEWS)/keys/top
 # Read-back of the abstract and the slow model in a wrapper, one link input and output against
 # the level's link budget: 485 ps at the slice and 445 ps at the top
 CHECK_TECH_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
-CHECK_SLICE_PORTS := CHECK_CLOCK=clk CHECK_INPUT=rx_valid CHECK_OUTPUT=tx_valid CHECK_BUDGET=485
-CHECK_TOP_PORTS := CHECK_CLOCK=scan_clk CHECK_INPUT=link0_rx_valid CHECK_OUTPUT=link0_tx_valid CHECK_BUDGET=445
+CHECK_PORTS_slice := CHECK_CLOCK=clk CHECK_INPUT=rx_valid CHECK_OUTPUT=tx_valid CHECK_BUDGET=485
+CHECK_PORTS_top := CHECK_CLOCK=scan_clk CHECK_INPUT=link0_rx_valid CHECK_OUTPUT=link0_tx_valid CHECK_BUDGET=445
 
 # check_model: level, block, abstract, model, budget origin, report, ports
 define check_model
@@ -165,23 +166,25 @@ define check_model
 	@cat $(6)
 endef
 
-$(VIEWS_CHECKS)/slice_model.txt: $(VIEWS_SLICE)/noosa_slice.lef $(VIEWS_SLICE)/noosa_slice_ss.lib
+$(VIEWS_CHECKS)/slice_model.txt: $(VIEWS_SLICE)/noosa_slice.lef $(VIEWS_SLICE)/noosa_slice_ss.lib flow/views/check_model.tcl \
+  flow/views/slice_wrapper.v
 	$(call step_start,check_slice_model)
-	$(call check_model,slice,noosa_slice,$<,$(VIEWS_SLICE)/noosa_slice_ss.lib,$(VIEWS_SLICE)/noosa_slice_ss_origin.txt,$@,$(CHECK_SLICE_PORTS))
+	$(call check_model,slice,noosa_slice,$<,$(VIEWS_SLICE)/noosa_slice_ss.lib,$(VIEWS_SLICE)/noosa_slice_ss_origin.txt,$@,$(CHECK_PORTS_slice))
 	$(call step_end,check_slice_model)
 
-$(VIEWS_CHECKS)/top_model.txt: $(VIEWS_TOP)/noosa_top.lef $(VIEWS_TOP)/noosa_top_ss.lib
+$(VIEWS_CHECKS)/top_model.txt: $(VIEWS_TOP)/noosa_top.lef $(VIEWS_TOP)/noosa_top_ss.lib flow/views/check_model.tcl \
+  flow/views/top_wrapper.v
 	$(call step_start,check_top_model)
-	$(call check_model,top,noosa_top,$<,$(VIEWS_TOP)/noosa_top_ss.lib,$(VIEWS_TOP)/noosa_top_ss_origin.txt,$@,$(CHECK_TOP_PORTS))
+	$(call check_model,top,noosa_top,$<,$(VIEWS_TOP)/noosa_top_ss.lib,$(VIEWS_TOP)/noosa_top_ss_origin.txt,$@,$(CHECK_PORTS_top))
 	$(call step_end,check_top_model)
 
 # Read-back of the layouts: one top cell, and at the top eight slices with the slice's own layout
-$(VIEWS_CHECKS)/slice_gds.txt: $(VIEWS_SLICE)/noosa_slice.gds
+$(VIEWS_CHECKS)/slice_gds.txt: $(VIEWS_SLICE)/noosa_slice.gds flow/views/check_gds.py
 	$(call step_start,check_slice_gds)
 	klayout -zz -r flow/views/check_gds.py -rd gds_file=$< -rd top=noosa_slice -rd slices=0 -rd out=$@
 	$(call step_end,check_slice_gds)
 
-$(VIEWS_CHECKS)/top_gds.txt: $(VIEWS_TOP)/noosa_top.gds $(VIEWS_SLICE)/noosa_slice.gds
+$(VIEWS_CHECKS)/top_gds.txt: $(VIEWS_TOP)/noosa_top.gds $(VIEWS_SLICE)/noosa_slice.gds flow/views/check_gds.py
 	$(call step_start,check_top_gds)
 	klayout -zz -r flow/views/check_gds.py -rd gds_file=$< -rd top=noosa_top -rd slices=8 \
 	  -rd slice_gds=$(VIEWS_SLICE)/noosa_slice.gds -rd out=$@
@@ -195,12 +198,14 @@ define check_parasitics
 	@cat $(5)
 endef
 
-$(VIEWS_CHECKS)/slice_parasitics_%.txt: $(VIEWS_SLICE)/noosa_slice.v $(VIEWS_SLICE)/noosa_slice_%.spef
+$(VIEWS_CHECKS)/slice_parasitics_%.txt: $(VIEWS_SLICE)/noosa_slice.v $(VIEWS_SLICE)/noosa_slice_%.spef \
+  flow/views/check_parasitics.tcl
 	$(call step_start,check_slice_parasitics_$*)
 	$(call check_parasitics,noosa_slice,$*,$<,$(VIEWS_SLICE)/noosa_slice_$*.spef,$@,$(SLICE_VIEW_LIBS_$(SPEF_LIB_$*)))
 	$(call step_end,check_slice_parasitics_$*)
 
-$(VIEWS_CHECKS)/top_parasitics_%.txt: $(VIEWS_TOP)/noosa_top.v $(VIEWS_TOP)/noosa_top_%.spef
+$(VIEWS_CHECKS)/top_parasitics_%.txt: $(VIEWS_TOP)/noosa_top.v $(VIEWS_TOP)/noosa_top_%.spef \
+  flow/views/check_parasitics.tcl
 	$(call step_start,check_top_parasitics_$*)
 	$(call check_parasitics,noosa_top,$*,$<,$(VIEWS_TOP)/noosa_top_$*.spef,$@,$(TOP_VIEW_LIBS_$(SPEF_LIB_$*)))
 	$(call step_end,check_top_parasitics_$*)
@@ -208,3 +213,39 @@ $(VIEWS_CHECKS)/top_parasitics_%.txt: $(VIEWS_TOP)/noosa_top.v $(VIEWS_TOP)/noos
 SPEF_LIB_slow := ss
 SPEF_LIB_typical := tt
 SPEF_LIB_fast := ff
+
+# Planted faults: each read-back must fail on its bad copy
+# An abstract without the pin link0_rx_valid, a slice model cut off halfway, a top layout
+# with seven empty slices, and slice parasitics without the net _00001_.
+VIEWS_FAULTS := $(VIEWS)/faults
+
+.PHONY: views-fault-model views-fault-gds views-fault-parasitics
+views-fault-model:
+	$(call check_model,$(FAULT_LEVEL),noosa_$(FAULT_LEVEL),$(FAULT_LEF),$(FAULT_LIB),$(FAULT_ORIGIN),$(FAULT_OUT),$(CHECK_PORTS_$(FAULT_LEVEL)))
+views-fault-gds:
+	klayout -zz -r flow/views/check_gds.py -rd gds_file=$(FAULT_GDS) -rd top=noosa_top -rd slices=8 -rd out=$(FAULT_OUT)
+views-fault-parasitics:
+	$(call check_parasitics,noosa_slice,slow,$(VIEWS_SLICE)/noosa_slice.v,$(FAULT_SPEF),$(FAULT_OUT),$(SLICE_VIEW_LIBS_ss))
+
+views-check-fault: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
+	@mkdir -p $(VIEWS_FAULTS)
+	awk '/^  PIN link0_rx_valid$$/ {skip = 1} !skip; /^  END link0_rx_valid$$/ {skip = 0}' \
+	  $(VIEWS_TOP)/noosa_top.lef > $(VIEWS_FAULTS)/noosa_top_no_pin.lef
+	head -c $$(( $$(stat -c %s $(VIEWS_SLICE)/noosa_slice_ss.lib) / 2 )) $(VIEWS_SLICE)/noosa_slice_ss.lib \
+	  > $(VIEWS_FAULTS)/noosa_slice_ss_cut.lib
+	klayout -zz -r tests/cases/views_seven_slices.py -rd gds_file=$(VIEWS_FAULTS)/noosa_top_seven.gds
+	awk '/^\*D_NET \*1 / {skip = 1} !skip; /^\*END/ {skip = 0}' $(VIEWS_SLICE)/noosa_slice_slow.spef \
+	  > $(VIEWS_FAULTS)/noosa_slice_slow_no_net.spef
+	$(call expect_failure,$(MAKE) --no-print-directory views-fault-model FAULT_LEVEL=top \
+	  FAULT_LEF=$(VIEWS_FAULTS)/noosa_top_no_pin.lef FAULT_LIB=$(VIEWS_TOP)/noosa_top_ss.lib \
+	  FAULT_ORIGIN=$(VIEWS_TOP)/noosa_top_ss_origin.txt FAULT_OUT=$(VIEWS_FAULTS)/top_model.txt,\
+	  $(VIEWS_FAULTS)/top_model.make.log,abstract and the model differ)
+	$(call expect_failure,$(MAKE) --no-print-directory views-fault-model FAULT_LEVEL=slice \
+	  FAULT_LEF=$(VIEWS_SLICE)/noosa_slice.lef FAULT_LIB=$(VIEWS_FAULTS)/noosa_slice_ss_cut.lib \
+	  FAULT_ORIGIN=$(VIEWS_SLICE)/noosa_slice_ss_origin.txt FAULT_OUT=$(VIEWS_FAULTS)/slice_model.txt,\
+	  $(VIEWS_FAULTS)/slice_model.make.log,ERROR)
+	$(call expect_failure,$(MAKE) --no-print-directory views-fault-gds FAULT_GDS=$(VIEWS_FAULTS)/noosa_top_seven.gds \
+	  FAULT_OUT=$(VIEWS_FAULTS)/top_gds.txt,$(VIEWS_FAULTS)/top_gds.make.log,^check: FAIL expected 8 slices)
+	$(call expect_failure,$(MAKE) --no-print-directory views-fault-parasitics \
+	  FAULT_SPEF=$(VIEWS_FAULTS)/noosa_slice_slow_no_net.spef FAULT_OUT=$(VIEWS_FAULTS)/slice_parasitics.txt,\
+	  $(VIEWS_FAULTS)/slice_parasitics.make.log,^check: FAIL slow)

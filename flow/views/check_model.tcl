@@ -34,16 +34,18 @@ if {![llength $obstruction_layers]} {
     error "check: the abstract of $block has no obstruction"
 }
 
-# Link the wrapper and compare the model's pins with the abstract's
-read_verilog $::env(CHECK_WRAPPER)
-link_design $::env(CHECK_TOP)
-set lib_pins [lmap pin [get_pins u_block/*] {string range [get_full_name $pin] [string length u_block/] end}]
+# Compare the model's pins with the abstract's
+set lib_pins [lmap pin [get_lib_pins */$block/*] {get_name $pin}]
 set only_lef [lmap name $lef_pins {expr {$name in $lib_pins ? [continue] : $name}}]
 set only_lib [lmap name $lib_pins {expr {$name in $lef_pins ? [continue] : $name}}]
 say "check: [llength $lib_pins] pins in the model, [llength $only_lef] only in the abstract, [llength $only_lib] only in the model"
 if {[llength $only_lef] || [llength $only_lib]} {
     error "check: the abstract and the model differ: [lrange [concat $only_lef $only_lib] 0 4]"
 }
+
+# Link the wrapper
+read_verilog $::env(CHECK_WRAPPER)
+link_design $::env(CHECK_TOP)
 
 # Constrain the link ports from the block's budget origin
 # The model counts from the block's clock pin. The block's constraints count the budgets from
