@@ -50,21 +50,22 @@ link_design $::env(CHECK_TOP)
 # Constrain the link ports from the block's budget origin
 # The model counts from the block's clock pin. The block's constraints count the budgets from
 # the clock arrival at its register nearest the mean, recorded with the model, so the outside
-# clock is late by that arrival.
+# clock launches at that register's late arrival and captures at its early one.
 set arrival_in [open $::env(CHECK_ARRIVAL)]
 set arrival [read $arrival_in]
 close $arrival_in
-if {![regexp {late_ps (\S+)} $arrival -> origin]} {
+if {![regexp {late_ps (\S+) early_ps (\S+)} $arrival -> late early]} {
     error "check: no budget origin in $::env(CHECK_ARRIVAL)"
 }
 create_clock -name block_clock -period $period [get_ports $clock_port]
 create_clock -name outside -period $period
-set_clock_latency -source $origin [get_clocks outside]
+set_clock_latency -source -late $late [get_clocks outside]
+set_clock_latency -source -early $early [get_clocks outside]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_propagated_clock [get_clocks block_clock]
 set_input_delay -clock outside -max $budget [get_ports $input_port]
 set_output_delay -clock outside -max $budget [get_ports $output_port]
-say "check: budgets $budget ps in and out of $period ps, counted from $origin ps after the clock edge"
+say "check: budgets $budget ps in and out of $period ps, from the clock edge plus $late ps (launch) and $early ps (capture)"
 
 # Time the two ports
 set failed 0
