@@ -92,6 +92,8 @@ checkout.
 | `make ci` | the checks of every landing, the test command of `.ci/run`; ends with `N passed, N failed` |
 | `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks |
 | `make gds-slice views-slice gds-top` | the slice's flow, its views for the top, and the top's flow |
+| `make views` | the hand-off views of both levels under `build/views/`, from the routed databases, each read back (integration notes, Hand-off views) |
+| `make views-check-fault` | a planted fault in each kind of view, which its read-back must catch |
 | `make model` | the two protocol models (outside CI) |
 | `make xcheck`, `make scan-shift`, `make project-checks` | the four-state reset simulation, the scan shift through all 18 chains, and the layout checks that sign-off does not make |
 
