@@ -24,23 +24,45 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 14 44
+   :widths: 12 34 14 40
 
    * - Level
-     - Planned cells
+     - Cells (synthesized, run 011)
      - Macros
-     - Outline (planned)
+     - Die
    * - slice
-     - 24,000 at 16 open connections
+     - 22,206 at 32 connections (planned 24,000 at 16)
      - 4 ``fakeram_256x64``, 2 ``fakeram7_256x32``
-     - 126 x 132 um
+     - 121.122 x 133.650 um, frozen (section Frozen slice outline)
    * - top (own logic)
-     - 16,000
+     - 10,254 (planned 16,000)
      - 8 slices, 1 PLL
-     - 596 x 314 um
+     - 574.938 x 308.610 um
 
-The whole core is 8 x 24,000 + 16,000 = 208,000 placed cells, 48 SRAM macros
-and one PLL.
+The cell counts are those of synthesis in run 011-release-bench, without the
+macros. Neither level was padded or trimmed to meet its plan.
+
+The slice's 22,206 cells hold 5,823 registers, which placement swaps for
+their scan twins. The egress slots account for 2,352 of them and do not
+depend on the connection count, and each connection adds about 345 cells,
+mostly in the queue manager's head, tail and credit state and in the
+scheduler's round robin (both from run 001-slice-synth). Even at 32
+connections, the end of the range, the slice stays 7% under the planned
+24,000, so ``CONNECTIONS`` is 32.
+
+The top's 10,254 cells hold 1,729 registers. The 16,000 of the plan were an
+allowance for the crossbar, the allocator, the configuration unit and the
+clocking, with room for bus repeaters. Synthesis maps the crossbar's eight
+72-bit 8:1 multiplexers onto wide AND-OR cells (the netlist holds 1,522
+``AO32x1`` and 1,371 ``AO332x1``), and the repeaters, port buffers, clock
+tree and hold buffers are added by layout, not by synthesis. The routed top
+of run 011 places 25,073 cells.
+
+The whole core synthesizes to 8 x 22,206 + 10,254 = 187,902 cells, with 48
+SRAM macros and one PLL. Layout adds repair, clock tree and hold buffers to
+both levels, so the routed core of run 011 places 246,945 cells (27,734 in
+each slice and 25,073 at the top, without taps, fill and macros), against
+the plan's 208,000.
 
 .. list-table:: Slice units
    :header-rows: 1
@@ -103,10 +125,10 @@ Hardware Support in Switches in Relation to NoC Costs, Functions and Features
 (section Variants of considered structures) finds cheapest in hardware. Every
 open connection holds at least two buffers.
 
-``CONNECTIONS`` sets the number of connection table entries. It is 16 by
-default and is set once, between 8 and 32, at trial synthesis so that the
-slice comes nearest 24,000 cells. The slice is placed without a parameter
-override. ``HELD_MAX`` (default 24) limits the buffers that one connection
+``CONNECTIONS`` sets the number of connection table entries, between 8 and
+32. It was set once, at trial synthesis, to the value that brings the slice
+nearest 24,000 cells, which is 32, and the RTL's default is 32. The slice is
+placed without a parameter override. ``HELD_MAX`` (default 24) limits the buffers that one connection
 can hold.
 
 
@@ -602,39 +624,83 @@ east of the halo.
 Slice outline
 -------------
 
-The cell area assumes an average of 0.2 um2 per ASAP7 cell, a mix of flops
-(about 0.29 um2) and smaller logic cells.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Area
-   * - standard cells, 24,000 x 0.2 um2
-     - 4,800 um2
-   * - payload banks, 4 x 16.72 x 42 um2
-     - 2,809 um2
-   * - link memories, 2 x 8.36 x 42 um2
-     - 702 um2
-   * - sum
-     - 8,311 um2
-   * - outline at 50% utilization
-     - 16,622 um2
-
-The height is set by a macro column, three macros of 42 um stacked (126 um)
-with two 2 um gaps and 1 um at each end, which gives 132 um (489 rows of
-0.27 um). The width is then 16,622 / 132 = 126 um, and the utilization of a
-126 x 132 um slice is 8,311 / 16,632 = 50.0%.
+The slice is sized from its own netlist, so that the memories and the cells
+fill half of the core. Its height is set by a column of three memories (42 um
+each) above a strip of rows along the spine edge, and its width by the area.
+The outline was derived once, at RTL freeze, and is now frozen (section
+Frozen slice outline).
 
 Inside the slice, payload banks 0 and 1 and link memory 0 stand along the west
 edge, mirrored so that their M4 pins face east, and banks 2 and 3 and link
 memory 1 along the east edge with their pins facing west. In each column the
-word 0 bank is at the outer end, the link memory in the middle and the word 1
-bank at the spine end. The logic column between them, about
-126 - 2 x (16.72 + 2) = 88 um wide, carries the ingress and queue manager
+word 0 bank stands at the spine end, the word 1 bank above it and the link
+memory at the outer end. The logic column between them, about
+118.96 - 2 x (16.72 + 2) = 81.5 um wide, carries the ingress and queue manager
 from the outer edge down to the scheduler at the spine edge, and the egress
 from the spine edge up to the outer edge.
+
+Frozen slice outline
+--------------------
+
+At RTL freeze the slice floorplan sized the core from the netlist of run
+011-release-bench. It counts every flop at the size of its scan twin, since
+placement swaps them, and adds 15% to the cells for the taps, repair, clock
+tree and hold buffers that layout adds (the growth seen in run 007 from the
+scan netlist to routing). The floorplan log gives the areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area or size
+   * - standard cells of the netlist, flops as scan flops
+     - 3,747.3 um2
+   * - with 15% growth
+     - 4,309.4 um2
+   * - memories, 4 ``fakeram_256x64`` and 2 ``fakeram7_256x32``
+     - 3,511.2 um2
+   * - sum
+     - 7,820.6 um2
+   * - core at 50% utilization
+     - 15,641.2 um2
+   * - core height, 12 rows + 3 x 42 um + 2 x 4 rows, rounded up to rows
+     - 487 rows of 0.27 um, 131.490 um
+   * - core width, 15,641.2 / 131.490 um rounded up to sites
+     - 2,203 sites of 0.054 um, 118.962 um
+   * - die, with a 1.08 um margin on each side
+     - 121.122 x 133.650 um, 16,188 um2
+
+The 12 rows along the spine edge run the full width under the memory
+columns, and the 4 rows between two memories leave the router room for the
+pins at a memory's top edge. The top built from this slice, with two rows
+of four slices, the spine and the west column (section Top outline), is
+574.938 x 308.610 um, that is 177,432 um2.
+
+The slice is now held to this outline. The floorplan places the core of
+2,203 sites by 487 rows whatever the netlist, and reports the utilization
+that the netlist is expected to reach in it with the same 15% growth. It
+stops if that passes 60%. The locked limits hold the outline as a goal of
+each level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Die area, at most
+     - Run 011
+   * - slice
+     - 16,200 um2
+     - 16,188 um2
+   * - top
+     - 177,500 um2
+     - 177,432 um2
+
+The routed slice of run 011 fills 49.61% of its core with cells, taps and
+memories (the project's outline check). A netlist that grows by more than
+the 15% allowance fills more of the frozen core, and the outline does not
+follow it.
 
 Reserved M6 band
 ----------------
@@ -688,34 +754,52 @@ spine, which leaves room for the repeaters.
 Top outline
 -----------
 
+The top is built around the frozen slice. Its floorplan sizes the spine from
+the buses that run along it, puts the slices on a 0.432 um grid (a multiple
+of the site width and of the M5 pitch) and adds a strip of six rows (1.62 um)
+along the north and south edges for the link ports' buffers and hold cells.
+The figures below are those of the top's floorplan in run 011-release-bench.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Size
-   * - west column, PLL 40 um + 2 x 10 um halo + 2 um
-     - 62 um
-   * - four slices, 4 x 126 um
-     - 504 um
-   * - three channels, 3 x 10 um (limit 12 um)
-     - 30 um
+   * - margin, west and east, 2 x 1.08 um
+     - 2.160 um
+   * - west column, PLL 40 um + 2 x 10 um halo + 2 um, snapped to the grid
+     - 62.424 um
+   * - four slices, 4 x 121.122 um
+     - 484.488 um
+   * - three channels, 8.478, 8.478 and 8.910 um (limit 12 um)
+     - 25.866 um
    * - width
-     - 596 um
-   * - two rows, 2 x 132 um
-     - 264 um
-   * - spine
-     - 50 um
+     - 574.938 um
+   * - margin and port strip, north and south, 2 x (1.08 + 1.62) um
+     - 5.400 um
+   * - two rows, 2 x 133.650 um
+     - 267.300 um
+   * - spine, 933 bus tracks less 278 over the slices' M6 bands
+     - 35.910 um
    * - height
-     - 314 um
+     - 308.610 um
+
+The die is 177,432 um2, against the 596 x 314 um (187,144 um2) of the plan,
+which assumed a 126 x 132 um slice and a 50 um spine. The spine came out
+lower because the floorplan counts the buses of the netlist (645 nets along
+the whole spine and 576 to its centre, 933 tracks where the plan took 1,896)
+and gives them half of the M4 tracks as well as half of M6.
 
 The PLL is placed in the west column centred on the spine, with its signal
 pins on its east side on M5 facing the spine. With its halo it takes 60 x 68
-um, which lies within the column's height of 314 um. The west-edge signal pins
-are placed north and south of the halo.
+um, which lies within the column's height of 308.61 um. The west-edge signal
+pins are placed north and south of the halo.
 
-Channels between slices are plain, at most 12 um wide, and planned at 10 um.
-They carry the top's power and no cells other than those the router needs.
+Channels between slices are plain and at most 12 um wide. They are planned at
+8.64 um and come out at 8.478 and 8.910 um after the slices are snapped to
+the grid. They carry the top's power and no cells other than those the router
+needs.
 
 PLL keep-out
 ------------
