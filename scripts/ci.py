@@ -25,6 +25,7 @@ FLOW = [
     ("floorplan checks fault", "python3 tests/cases/floorplan_bad_test.py"),
     ("keep-out check fault", "make keepout-test"),
     ("cell count fault", "python3 tests/cases/count_cells_bad_test.py"),
+    ("pin table fault", "python3 tests/cases/pin_table_bad_test.py"),
     ("equivalence", "make equivalence-slice THREADS=6"),
     ("equivalence fault", "make equivalence-slice-fault THREADS=6"),
     ("slice early", "make early-slice"),
