@@ -42,7 +42,7 @@ Levels and units
 The cell counts are those of synthesis in run 011-release-bench, without the
 macros. Neither level was padded or trimmed to meet its plan.
 
-The slice's 22,206 cells hold 5,823 registers, which placement swaps for
+The slice's 22,206 cells hold 5,823 registers, which the scan step swaps for
 their scan twins. The egress slots account for 2,352 of them and do not
 depend on the connection count, and each connection adds about 345 cells,
 mostly in the queue manager's head, tail and credit state and in the
@@ -128,8 +128,8 @@ open connection holds at least two buffers.
 ``CONNECTIONS`` sets the number of connection table entries, between 8 and
 32. It was set once, at trial synthesis, to the value that brings the slice
 nearest 24,000 cells, which is 32, and the RTL's default is 32. The slice is
-placed without a parameter override. ``HELD_MAX`` (default 24) limits the buffers that one connection
-can hold.
+placed without a parameter override. ``HELD_MAX`` (default 24) limits the
+buffers that one connection can hold.
 
 
 Packet format
@@ -624,7 +624,7 @@ east of the halo.
 Slice outline
 -------------
 
-The slice is sized from its own netlist, so that the memories and the cells
+The slice was sized from its own netlist, so that the memories and the cells
 fill half of the core. Its height is set by a column of three memories (42 um
 each) above a strip of rows along the spine edge, and its width by the area.
 The outline was derived once, at RTL freeze, and is now frozen (section
@@ -642,8 +642,9 @@ from the spine edge up to the outer edge.
 Frozen slice outline
 --------------------
 
-At RTL freeze the slice floorplan sized the core from the netlist of run
-011-release-bench. It counts every flop at the size of its scan twin, since
+At RTL freeze the slice floorplan sized the core from the netlist, and the
+figures below are those of its log in run 011-release-bench, whose netlist
+is that of the freeze. It counts every flop at the size of its scan twin, since
 placement swaps them, and adds 15% to the cells for the taps, repair, clock
 tree and hold buffers that layout adds (the growth seen in run 007 from the
 scan netlist to routing). The floorplan log gives the areas.
