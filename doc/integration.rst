@@ -3,72 +3,163 @@ Noosa-EXP integration notes
 =============================
 
 Noosa-EXP is delivered to chip integration as one hard block, ``noosa_top``,
-with its eight slices and the PLL placed inside it. You connect eight link
-interfaces on the block's north and south edges, and the reference clock,
-reset, scan pins and ``VDDPLL`` on its west edge. ``VDD`` and ``VSS`` come from
-bumps over the block. The ports and the link protocol are given in Noosa-EXP
-ports and registers.
+574.938 x 308.610 um, with its eight slices and the PLL placed inside it. You
+connect eight link interfaces on the block's north and south edges, and the
+reference clock, reset and scan pins on its west edge. ``VDD`` and ``VSS``
+come from bumps over the block, and ``VDDPLL`` enters on M8 at the west
+edge. The ports, registers and link protocol are given in Noosa-EXP ports
+and registers.
 
-Every budget and figure in this document is planned until the run named with
-it measures it.
+The layout figures below come from the routed block of run
+011-release-bench, and the timing figures from the flat timing of both
+levels on the layouts of that run. Figures that rest on the memories' or the
+PLL's views are estimates (section Estimates).
 
 
 Hand-off views
 ==============
 
-``make views`` builds the views of both levels from the routed databases and
-writes them under ``build/views/``. They are build outputs and are not
-committed.
+VIEWS TABLE
 
-.. list-table::
+
+Using the views
+===============
+
+You place the block from its LEF, which gives the outline, the pins and the
+obstructions. Keep chip-level wires out of the PLL and its halo (section PLL
+keep-out). The GDS is merged into the chip in place of the LEF at stream-out,
+and it holds the slices' and memories' layouts. The PLL appears in it as its
+abstract, so the PLL's own layout must be merged in its place.
+
+For chip-level timing you read the block's Liberty model at each corner, or,
+for the timing of paths that enter the block, its netlist with the SPEF of
+the corner. The block's constraints (SDC) give the clocks, the two modes and
+the port budgets that the block was closed against, and your chip
+constraints must leave at least these budgets outside the block. The netlist
+is also the reference for chip LVS and for gate-level simulation, with the
+scan chains stitched.
+
+
+Pins
+====
+
+Every signal pin stands on the die edge. The link pins of slice n stand
+straight out from the slice's own link pins, so each link's 161 pins lie
+within the 59 um in front of its slice. Pin shapes are 0.024 x 0.5 um on M5
+and 0.084 x 0.024 um on M4.
+
+.. list-table:: Pins by edge (routed top of run 011)
    :header-rows: 1
-   :widths: 18 20 62
+   :widths: 12 8 34 10 12 24
 
-   * - View
-     - Levels
-     - Content
-   * - GDS
-     - slice, top
-     - merged layout, the top with the slice and SRAM layouts in place and
-       the PLL as its abstract
-   * - LEF
-     - slice, top
-     - outline, pins and obstructions, and the PLL keep-out as an obstruction
-   * - Liberty
-     - slice, top
-     - timing model per corner: slow (SS, 0.63 V, 100 C) and fast (FF)
-   * - netlist
-     - slice, top
-     - final Verilog netlist with scan chains stitched
-   * - SPEF
-     - slice, top
-     - parasitics per corner, maximum RC for slow and minimum RC for fast
-   * - SDC
-     - slice, top
-     - constraints per mode, ``func`` and ``shift``
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+     - Pitch
+     - Position
+   * - north
+     - M5
+     - links 0 to 3: ``rx_valid``, ``rx_data[63:0]``, ``rx_ctrl[7:0]``,
+       ``rx_credit``, ``rx_credit_tag[9:0]``, ``tx_valid``,
+       ``tx_data[63:0]``, ``tx_ctrl[7:0]``, ``tx_credit``, ``up``,
+       ``partner_up``, ``clk`` of each
+     - 644
+     - 0.096 um
+     - x 103.020 to 551.004 um, in three runs per link
+   * - south
+     - M5
+     - links 4 to 7, the same 161 pins of each
+     - 644
+     - 0.096 um
+     - x 103.020 to 551.004 um, as on the north edge
+   * - west
+     - M4
+     - ``ref_clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
+       ``scan_in[17:0]``, ``scan_out[17:0]``
+     - 41
+     - 0.528 um
+     - y 99.468 to 220.380 um, north and south of the PLL halo
+   * - north and south
+     - M9
+     - ``VDD`` (15 shapes at each edge) and ``VSS`` (14 at each edge), the
+       ends of the M9 straps
+     - 2
+     - 40 um a rail
+     - x 11.08 to 571.08 um (``VDD``), 31.08 to 551.08 um (``VSS``)
+   * - west
+     - M8
+     - ``VDDPLL``, six strips 2 um wide
+     - 1
+     - 8 um
+     - y 132.41 to 174.41 um
 
-The SRAM and PLL timing views are single-corner abstracts, so every timing
-figure that rests on them is an estimate, and their instances carry a 10%
-derate.
+On the west edge the pins north of the halo (y 190.812 to 220.380 um) are
+``ref_clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode`` and the
+chains 0 to 7 and 16, and those south of it (y 99.468 to 119.004 um) are the
+chains 8 to 15 and 17. ``scripts/pin_table.py`` prints this table from a DEF
+of the block.
 
 
 Link ports
 ==========
 
-Every link port of ``noosa_top`` has a budget of 445 ps outside the block, for
-input and output delay alike, counted from the mean ``core_clk`` arrival at
-the core's registers. The block therefore uses at most
+Every link port of ``noosa_top`` has a budget of 445 ps outside the block,
+for input and output delay alike, counted from the mean ``core_clk`` arrival
+at the core's registers. The block therefore uses at most
 1,111 - 35 - 445 = 631 ps between a link pin and its register, with 35 ps of
-setup uncertainty. Minimum input and output delays are 0 ps.
+setup uncertainty. Minimum input and output delays are 0 ps, so the block
+holds its own hold margin at every link pin.
+
+In the flat timing on the layouts of run 011 the link inputs keep +18.5 ps of
+setup slack (slow) and +45.3 ps of hold slack (fast) within these budgets, and
+the link outputs +198.7 ps and +61.0 ps. The worst input path, from
+``link7_partner_up``, carries two hold buffers behind its port buffer, and it
+is the worst setup path of the whole block.
 
 ``link<n>_clk`` is ``core_clk`` forwarded from slice n's own tree at its outer
-edge, so the link layer gets the clock with its phase at the boundary. The flat
-timing run with extracted parasitics reports the phase of every ``link<n>_clk``
-against the mean clock arrival at the core's registers, at both corners, and
-that run is where the figure comes from. On the layouts of run
-top-09-grid-abstract the forwarded clocks arrive +62.0 to +73.7 ps after that
-mean at the slow corner and +37.5 to +45.3 ps at the fast one (``link1_clk``
-the latest, at 552.0 ps from the PLL output against a mean of 478.3 ps, slow).
+edge, so the link layer gets the clock with its phase at the boundary. You
+must take the forwarded clock's phase into your link timing. The flat timing
+of both levels reports it against the mean clock arrival at the core's
+registers:
+
+.. list-table:: Phase of the forwarded link clocks after the mean register arrival (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - Slow
+     - Fast
+   * - ``link0_clk``
+     - +65.9
+     - +40.6
+   * - ``link1_clk``
+     - +73.7
+     - +45.3
+   * - ``link2_clk``
+     - +64.4
+     - +39.4
+   * - ``link3_clk``
+     - +62.3
+     - +37.7
+   * - ``link4_clk``
+     - +65.8
+     - +40.4
+   * - ``link5_clk``
+     - +68.8
+     - +42.9
+   * - ``link6_clk``
+     - +64.0
+     - +38.9
+   * - ``link7_clk``
+     - +62.0
+     - +37.5
+
+The phases come from the flat timing on the layouts of run 011, which gives
+the range that run 011 recorded (+62.0 to +73.7 ps slow, +37.5 to +45.3 ps
+fast). The mean register arrival is
+478.3 ps from the PLL output at the slow corner and 305.1 ps at the fast
+one, and ``link1_clk`` is the latest at both (552.0 and 350.4 ps).
 
 ``link<n>_up``, ``link<n>_rx_credit`` and ``link<n>_tx_valid`` fall without a
 clock edge on a pin reset or a loss of lock, and ``link<n>_clk`` may stop or
@@ -85,10 +176,12 @@ Reset and PLL bring-up
    The reference domain leaves reset after two ``ref_clk`` edges, and the PLL
    runs with ``DIV`` = 9, ``TRIM`` = 0 and ``BYPASS`` = 0, which gives 900 MHz
    from 100 MHz.
-#. Wait for lock. The simulation model raises ``LOCK`` after 16 ``ref_clk``
-   edges, and the PLL's data sheet gives its lock time.
-#. Two ``core_clk`` edges after ``LOCK`` rises the core leaves reset. Each
-   ``link<n>_up`` rises two edges after that.
+#. Wait for ``LOCK``. The PLL's behavioural model raises it after 16
+   ``ref_clk`` edges. The lock time of the PLL itself is not given in the
+   project and must be taken from its data sheet.
+#. Two ``core_clk`` edges after ``LOCK`` rises, the core reset synchronizer
+   releases and ``port_en`` rises. The slices' registered reset follows one
+   edge later, and each ``link<n>_up`` rises two edges after the release.
 #. When ``link<n>_up`` rises, the link layer returns its full transmit credit
    count on ``link<n>_tx_credit``, raises ``link<n>_partner_up`` and waits
    for receive credits. The first receive credit is the configuration credit
@@ -100,8 +193,9 @@ Reset and PLL bring-up
 A write to ``PLL_CTRL`` that changes ``DIV`` makes the PLL lose lock, which
 resets the whole core. Wait for ``link<n>_up`` to rise again and configure
 the slices anew. A write to ``SOFT_RESET`` on any link resets the core in the
-same way but keeps the PLL locked. The top ``STATUS`` register shows ``LOCK``
-and whether a ``PLL_CTRL`` handshake is still busy.
+same way but keeps the PLL locked, and the links see ``up`` fall at a clock
+edge at least 4 core cycles before the core reset. The top ``STATUS``
+register shows ``LOCK`` and whether a ``PLL_CTRL`` handshake is still busy.
 
 
 Test mode and scan
@@ -113,11 +207,37 @@ chains with ``scan_clk`` at 100 MHz. The clock multiplexers replace
 ``BYPASS`` = 1, ``DIV`` = 9 and ``TRIM`` = 0, and lock and soft reset are
 masked from the reset synchronizers. Hold ``rst_n`` high while shifting.
 
-There are 18 chains. Chains 2n and 2n+1 run through slice n, and chains 16
-and 17 through the top. ``scan_in`` and ``scan_out`` have budgets of 50% of the
-10 ns period outside the block (5,000 ps). A slice chain is planned at about
-2,150 flops and a top chain at about 650, so a full load takes about 2,150
-shift cycles.
+``scan_in`` and ``scan_out`` have budgets of 50% of the 10 ns period outside
+the block (5,000 ps). Chains 2n and 2n+1 run through slice n, and chains 16
+and 17 through the top. The lengths are those of the stitching in run 011:
+
+.. list-table:: Scan chains (run 011)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Flops per chain
+     - Flops
+   * - 2n, in slice n (0 to 7)
+     - 2,911
+     - 23,288 in chains 0, 2, .. 14
+   * - 2n+1, in slice n (0 to 7)
+     - 2,912
+     - 23,296 in chains 1, 3, .. 15
+   * - 16, in the top
+     - 867
+     - 867
+   * - 17, in the top
+     - 850
+     - 850
+   * - all 18
+     -
+     - 48,301
+
+A full load takes 2,912 shift cycles, 29.1 us at 100 MHz. The two stages of
+each of the top's six synchronizers (12 flops) are left out of the chains.
+The shift through all 18 chains, with ``LOCK`` toggling, passed on the
+routed layouts of run 011.
 
 
 Supplies
@@ -140,170 +260,80 @@ Supplies
      - west edge, M8, from the PLL's own bump
      - 2.0% (14 mV at 0.7 V, at most 4.7 ohm for 3 mA)
 
-The top's static drop is judged with ``VDD`` and ``VSS`` bumps at a 40 um
-pitch on each rail (116 ``VDD`` and 97 ``VSS`` bumps of 16 um over the core,
-fed at three points on the M9 strap under each), and ``VDDPLL`` at six points
-on its M8 straps at the west edge. Run 010-release measured 1.84% on ``VDD``
-and 1.75% on ``VSS`` with these bumps. A package with a coarser bump pitch, or
-bumps away from the M9 straps, must be analysed again.
+The static drop of the block was judged with this bump plan:
 
-The PLL's ``VSS`` comes in on M8 from the west edge with ``VDDPLL`` and joins
-the core grid in metal outside the PLL halo. The block uses M8 and M9 for
-power only, and none of its signals leave above M7. The drops from the
-package to the bumps are outside these budgets. The keep-out and ``VDDPLL``
-drop figures come from the project's own checks, recorded in the run records.
+.. list-table:: Bump plan of the static drop
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rail
+     - Bumps
+   * - ``VDD``
+     - 116 pads of 16 um on a 40 um array, each on an M9 strap of ``VDD``
+       and feeding it at three points 6 um apart
+   * - ``VSS``
+     - 97 pads of 16 um on a 40 um array shifted by half a pitch in x and y
+       from ``VDD``, fed in the same way
+   * - ``VDDPLL``
+     - one feed at the west edge of each of its six M8 strips
+
+Every pad that lies wholly on the die is used, except where the PLL's halo
+cuts the M9 straps. With these bumps, run 011 measured a static drop of
+1.84% on ``VDD`` and 1.75% on ``VSS`` at the top, 0.34% in a slice, and
+0.89% on ``VDDPLL`` in sign-off (0.51%, 3.2 mV at 3 mA, in the project's own
+analysis of the ``VDDPLL`` feed). A package with a coarser bump pitch, or with
+bumps away from the M9 straps, must be analysed again. The drops from the
+package to the bumps are outside these budgets.
+
+``VDDPLL`` is the PLL's own supply at 0.7 V nominal and comes from a bump of
+its own. The PLL's ``VSS`` comes in on M8
+from the west edge with ``VDDPLL`` and joins the core grid in metal outside
+the PLL halo. The block uses M8 and M9 for power only, and none of its
+signals leave above M7.
 
 
 PLL keep-out
 ============
 
 The PLL (``u_pll``, 40 x 48 um) stands in the block's west column, centred on
-the spine, with a 10 um halo (60 x 68 um in all). The halo holds no standard
-cell and no signal wire below M6 except the PLL's own pin connections, and no
-``VDD`` or ``VSS`` strap runs over the PLL or its halo. The PLL obstructs M1 to
-M7. When you route over the block, keep chip-level signals and core straps out
-of the PLL and its halo on every layer.
+the spine, with a 10 um halo (60 x 68 um in all, x 3.068 to 63.068 um and
+y 120.410 to 188.410 um). The halo holds no standard cell and no signal wire
+below M6 except the PLL's own pin connections, and no ``VDD`` or ``VSS`` strap
+runs over the PLL or its halo. The PLL obstructs M1 to M7. When you route
+over the block, keep chip-level signals and core straps out of the PLL and
+its halo on every layer.
 
 
-Slice port budgets
-==================
+Inside the block
+================
 
-Each slice is timed alone against the budgets below, which share out the
-top's 1,111 ps cycle (1,076 ps after setup uncertainty). A slice's budgets
-count from the mean clock arrival at the slice's registers, which the clock
-tree balances against the top's registers. The top's shares are planned
-estimates, and the flat timing run checks the sum across both levels.
+Each slice is hardened once and timed alone against port budgets that share
+out the 1,111 ps cycle with the top, and the top is closed with the slice's
+timing model. Noosa-EXP slice port budgets gives each budget and the slack
+that the flat timing of both levels leaves it. The flat timing, with every
+slice's parasitics, is the check of the sums: on the layouts of run 011 it
+has no negative slack in either mode at either corner.
 
-Link ports
-----------
 
-The slices' outer edges lie on the block's edge, so the top adds only a port
-buffer and a few micrometres of wire between a link pin and the slice pin,
-planned at 40 ps. The slice's own share is the block's 631 ps minus that, and
-the slice's constraints carry the outside budget plus the top's share as the
-input or output delay.
+Estimates
+=========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
+The memories' Liberty (``fakeram_256x64``, ``fakeram7_256x32``) has one
+corner only, and the same view is read at the slow and fast corners with a
+10% derate (0.90 early, 1.10 late). The PLL's Liberty and LEF are generated
+from its data sheet figures (setup 250 ps and hold 80 ps at its control pins,
+3 mA of supply current), not characterized. The following figures therefore
+rest on those views and are estimates:
 
-   * - Ports
-     - Outside
-     - Top
-     - Slice
-     - Slice delay
-   * - ``rx_valid``, ``rx_data``, ``rx_ctrl``, ``tx_credit``, ``partner_up``
-     - 445
-     - 40
-     - 591
-     - input 485
-   * - ``rx_credit``, ``rx_credit_tag``, ``tx_valid``, ``tx_data``,
-       ``tx_ctrl``, ``up``
-     - 445
-     - 40
-     - 591
-     - output 485
+* every timing path into or out of a memory inside the slices,
+* the clock insertion delay and the forwarded clocks' phase, which count
+  from the PLL's output pin with no delay of the PLL itself,
+* the timing of the PLL's control inputs and of ``LOCK``,
+* the ``VDDPLL`` drop, which rests on the PLL's 3 mA, and the static drop on
+  ``VDD`` and ``VSS``, which takes the memories at 2.0 mW a payload bank and
+  1.0 mW a link memory,
+* the lock time, for which only the behavioural model's 16 ``ref_clk``
+  edges are known.
 
-Spine ports
------------
-
-Every spine path goes register to register through the top in one cycle. A
-slice output is a register at the slice's spine edge, and its share is the
-register's clock to output plus its own wire to the pin. The top's share is
-its wire and repeaters, then its logic and the setup of its register. The
-slice's output delay is the top's share, and its input delay is the top's
-share from its register to the slice pin.
-
-.. list-table:: Slice to top (ps)
-   :header-rows: 1
-   :widths: 30 14 18 20 18
-
-   * - Ports
-     - Slice
-     - Top wire and repeaters
-     - Top logic and setup
-     - Slice output delay
-   * - ``xo_valid``, ``xo_data`` to the destination multiplexer register
-     - 150
-     - 740
-     - 186
-     - 926
-   * - ``req_valid``, ``req_dest``, ``crd_valid``, ``crd_src`` to the
-       allocator input register
-     - 150
-     - 500
-     - 426
-     - 926
-   * - ``cfg_up_valid``, ``cfg_up_data``, ``cfg_rdata`` to the
-       configuration unit
-     - 150
-     - 500
-     - 426
-     - 926
-
-.. list-table:: Top to slice (ps)
-   :header-rows: 1
-   :widths: 30 18 18 16 18
-
-   * - Ports
-     - Top register and wire
-     - Slice logic and setup
-     - Sum
-     - Slice input delay
-   * - ``xi_valid``, ``xi_data``, ``xi_src`` from the slice's own
-       multiplexer register
-     - 200
-     - 876
-     - 1,076
-     - 200
-   * - ``gnt_valid``, ``gnt_dest``, ``avail``, ``cfg_up_ack`` from the
-       allocator and configuration unit
-     - 500
-     - 576
-     - 1,076
-     - 500
-   * - ``cfg_sel``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``,
-       ``cfg_rsp_valid``, ``cfg_rsp_data`` (shared buses)
-     - 600
-     - 476
-     - 1,076
-     - 600
-   * - ``rst_n`` from the registered core reset
-     - 500
-     - 576
-     - 1,076
-     - 500
-
-The longest crossbar wire runs from a source at one end of the spine to a
-destination multiplexer at the other, about 500 um. The allocator and the
-configuration unit stand at the spine's centre, at most about 270 um from a
-slice pin.
-
-``port_en`` is timed as a single-cycle path from the ``link_quiesce`` register
-in the top, through the slice's AND gate, to the link output pins, because
-a soft reset drops it at a clock edge while the gated registers may be 1. Of
-the block's 631 ps the top takes 400 ps to the slice's ``port_en`` pin and 40
-ps from the slice's link pin, and the slice takes 191 ps from ``port_en`` to
-its link output pins. Its release is never seen at the outputs in its first
-cycle, since the gated registers are still 0, but it is timed in one cycle
-like the fall.
-
-Clock and test ports
---------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Ports
-     - Budget
-   * - ``clk``
-     - insertion delay inside the slice at most 225 ps, of the 595 ps from
-       the PLL output
-   * - ``scan_in``, ``scan_out`` (mode ``shift``)
-     - top wire from the west edge 600 ps, slice input and output delay
-       5,600 ps, slice share 4,365 ps
-   * - ``scan_en``, ``test_mode``
-     - constant in each mode, set by case analysis
-   * - ``slice_id``
-     - tied at the top, not timed
+The link port budgets, the pin table, the bump plan and the scan chain
+lengths do not depend on these views.
