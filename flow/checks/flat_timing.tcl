@@ -200,6 +200,9 @@ foreach delay {max min} {
     }
 }
 
+# Report the worst slack through each group of slice port budgets
+source [file join [file dirname [info script]] flat_budgets.tcl]
+
 # Late and middle arrival of a clock's rising edge at a pin, in ps: the core clock at the
 # registers, and at a link<n>_clk port the clock generated there from it, whose arrival counts
 # the core clock's source latency and the path to the port
