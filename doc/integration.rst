@@ -309,7 +309,7 @@ Inside the block
 
 Each slice is hardened once and timed alone against port budgets that share
 out the 1,111 ps cycle with the top, and the top is closed with the slice's
-timing model. Noosa-EXP slice port budgets gives each budget and the slack
+timing model. The page Slice port budgets gives each budget and the slack
 that the flat timing of both levels leaves it. The flat timing, with every
 slice's parasitics, is the check of the sums: on the layouts of run 011 it
 has no negative slack in either mode at either corner.
