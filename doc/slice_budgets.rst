@@ -5,9 +5,9 @@ Slice port budgets
 The slice (``noosa_slice``) is hardened once and timed alone, so each of its
 ports carries a share of the paths that cross the slice edge. The shares below
 are the input and output delays of ``constraints/slice.sdc`` and the port
-entries of ``signoff/slice.toml``. They follow the top's plan in Noosa-EXP
-integration notes, Slice port budgets, and this page gives the arithmetic from
-the slice's side and the placed and routed slack of each interface.
+entries of ``signoff/slice.toml``. This page gives the arithmetic of each
+share, the placed and routed slack of each interface in the slice's own
+timing, and the slack that the flat timing of both levels leaves it.
 
 Every delay counts from the mean ``core_clk`` arrival at the slice's
 registers. Before the clock tree is built the constraints name the clock
@@ -112,7 +112,11 @@ register or wire, repeaters, logic and setup. The slice's share is the rest.
 The top's shares come from its wire lengths: the crossbar bus runs up to
 about 500 um from a source to the farthest destination multiplexer, and the
 allocator and configuration unit stand at the spine's centre, at most about
-270 um from a slice pin. A slice output has 150 ps for its register's clock to
+270 um from a slice pin. Of a slice output's 926 ps the top plans 740 ps of
+wire and repeaters and 186 ps of logic and setup for ``xo_valid`` and
+``xo_data``, and 500 ps and 426 ps for the allocator and configuration
+outputs. A slice input's delay is the top's register and wire up to the
+slice pin. A slice output has 150 ps for its register's clock to
 output, the inverter behind the flop's QN and the port buffer, so every spine
 output register must stand near the spine edge. The tightest slice inputs are
 ``avail``, which feeds the scheduler's round-robin choice in the same cycle,
@@ -176,5 +180,166 @@ figures are estimates.
 
 Behind the tree, a slice output gains or loses the difference between its
 register's clock arrival and the mean, and a slice input the opposite. The
-routed slice keeps every share with at least 14 ps to spare. The flat timing
-run across both levels remains the check of the sums.
+routed slice keeps every share with at least 14 ps to spare.
+
+
+Budgets in the flat timing
+==========================
+
+The flat timing of both levels checks the sums. It links the top's netlist
+with the slice's netlist below each of the eight instances, reads the top's
+extracted parasitics and each slice's copy of its own, and times the top's
+constraints in each mode at the slow and fast corners. For each budget group
+it reports the worst setup and hold slack of any path through a slice pin of
+the group, over all eight slices. You run it with ``make flat-timing``, and
+the figures are in the ``flat: budget`` lines of each mode and corner's
+report. The four sessions, three at a time with a thread each, took 53
+minutes for the run below.
+
+The figures below are the flat timing on the layouts of run 011. The first
+table is mode ``func`` with the 1,111 ps period, and the second the scan
+groups in mode ``shift`` with the 10 ns period. Setup is tightest at the slow
+corner and hold at the fast one.
+
+.. list-table:: Budget groups against the flat slack, mode ``func`` (ps)
+   :header-rows: 1
+   :widths: 22 10 9 9 10 10 10 10
+
+   * - Group (slice pins)
+     - Slice delay
+     - Slice share
+     - Routed slice slack
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - link inputs (``rx_valid``, ``rx_data``, ``rx_ctrl``, ``tx_credit``,
+       ``partner_up``)
+     - in 485
+     - 591
+     - 160.9
+     - +18.5
+     - +295.0
+     - +113.1
+     - +45.3
+   * - link outputs (``rx_credit``, ``rx_credit_tag``, ``tx_valid``,
+       ``tx_data``, ``tx_ctrl``, ``up``)
+     - out 485
+     - 591
+     - 63.2
+     - +198.7
+     - +357.4
+     - +114.5
+     - +61.0
+   * - spine outputs (``xo_*``, ``req_*``, ``crd_*``, ``cfg_up_valid``,
+       ``cfg_up_data``, ``cfg_rdata``)
+     - out 926
+     - 150
+     - 15.8
+     - +184.0
+     - +593.4
+     - +75.0
+     - +40.7
+   * - crossbar inputs (``xi_valid``, ``xi_data``, ``xi_src``)
+     - in 200
+     - 876
+     - 663.3
+     - +542.9
+     - +802.7
+     - +107.4
+     - +41.0
+   * - grant and avail inputs (``gnt_valid``, ``gnt_dest``, ``avail``,
+       ``cfg_up_ack``, ``rst_n``)
+     - in 500
+     - 576
+     - 21.8
+     - +174.7
+     - +560.3
+     - +107.4
+     - +42.0
+   * - configuration inputs (``cfg_sel``, ``cfg_we``, ``cfg_addr``,
+       ``cfg_wdata``, ``cfg_rsp_valid``, ``cfg_rsp_data``, ``slice_id``)
+     - in 600
+     - 476
+     - 14.0
+     - +159.2
+     - +555.3
+     - +91.8
+     - +40.4
+   * - scan inputs (``scan_in``)
+     - in 956
+     - 120
+     - not recorded
+     - +22.7
+     - +227.1
+     - +81.9
+     - +30.4
+   * - scan outputs (``scan_out``)
+     - out 800
+     - 276
+     - not recorded
+     - +60.5
+     - +236.1
+     - +246.3
+     - +129.3
+
+.. list-table:: Scan budgets against the flat slack, mode ``shift`` (ps)
+   :header-rows: 1
+   :widths: 22 10 9 9 10 10 10 10
+
+   * - Group (slice pins)
+     - Slice delay
+     - Slice share
+     - Routed slice slack
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - scan inputs (``scan_in``)
+     - in 5,600
+     - 4,365
+     - not recorded
+     - +4,449.2
+     - +4,659.2
+     - +63.3
+     - +21.1
+   * - scan outputs (``scan_out``)
+     - out 5,600
+     - 4,365
+     - not recorded
+     - +4,504.6
+     - +4,681.5
+     - +246.5
+     - +127.2
+
+The routed slice slack is the slice's own timing of run 007-slice-route at
+the slow corner, against its budgets. No group has negative slack. Where the
+top's part of a path is shorter than its share the flat slack is larger than
+the routed slice slack, as for the link outputs and every spine output. It
+is smaller for the link inputs (+18.5 against 160.9 ps) and the crossbar
+inputs (+542.9 against 663.3 ps), whose top parts take more than their
+shares.
+
+The link inputs carry the worst setup path of the whole flat run, +18.5 ps
+from ``link7_partner_up`` to the egress credit counter of slice 7
+(``u_slice7/u_egress.credits[7]``). From the block pin to the slice pin it
+takes 141 ps against the 40 ps planned. Two hold buffers (``HB1xp67`` and
+``HB4xp67``, 119 ps together), which the top's hold repair put behind the port
+buffer, make up most of it. The capture
+register's clock also arrives 77 ps before that of the reference register at
+the mean. The crossbar inputs' difference of about 120 ps has not been
+broken down.
+
+The link outputs' worst setup path is the ``port_en`` gate, from the core
+reset synchronizer through ``u_slice7/port_en`` to ``link7_rx_credit``.
+
+The scan inputs in mode ``func`` come within 22.7 ps of their 120 ps share
+(``scan_in[2]`` to the scan input of ``u_slice1/u_sched.req_valid``). No scan
+path carries data in that mode, and the paths are timed only so that the top
+keeps its scan wiring within half a cycle.
+
+The memories' views are single-corner and are read at both corners with the
+10% derate, so the slack of a path that touches a memory is an estimate.
+None of the worst paths in the tables starts or ends at a memory. The start
+and end of each group's worst path are listed in
+``build/checks_project/flat/<mode>_<corner>.budgets.rpt``.
