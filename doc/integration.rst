@@ -19,7 +19,134 @@ PLL's views are estimates (section Estimates).
 Hand-off views
 ==============
 
-VIEWS TABLE
+``make views`` builds the views of both levels from the routed databases
+already in ``build/`` (``build/slice/7_route.odb`` and
+``build/top/6_final.odb``) and reads each one back. It never starts the layout
+flow: route the levels first (``make gds-slice views-slice gds-top``). The
+views are written to ``build/views/slice/`` and ``build/views/top/``. They are
+build outputs and are not committed. A whole run took 160 s on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - View
+     - Files (``noosa_slice`` or ``noosa_top``)
+     - Content and use
+   * - GDS
+     - ``<block>.gds``
+     - The layout of the level. The top's holds the eight slices' own
+       layouts and every standard cell's. The SRAMs and the PLL have no
+       layout in the kit and are empty cells named ``fakeram_256x64``,
+       ``fakeram7_256x32`` and ``noosa_pll``, which you replace with the
+       vendors' layouts before DRC and LVS.
+   * - LEF
+     - ``<block>.lef``
+     - The abstract: outline, pins and obstructions. See Abstracts below.
+   * - Liberty
+     - ``<block>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - The interface timing model at the slow (SS, 0.63 V, 100 C), typical
+       and fast corners, one cell with the port checks and arcs of the level.
+       See Timing models below.
+   * - Budget origin
+     - ``<block>_<corner>_origin.txt``
+     - The clock arrival, late and early, at the register from which the
+       level's port budgets count. You need it to apply the budgets to the
+       timing model.
+   * - Netlist
+     - ``<block>.v``, ``<block>_pg.v``
+     - The final netlist with the scan chains stitched. ``<block>.v`` leaves
+       out the cells without signal pins (taps, fill) and is for timing.
+       ``<block>_pg.v`` holds every cell with its supply pins and is for the
+       chip's LVS.
+   * - SPEF
+     - ``<block>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - The parasitics of the level's own wires at each extraction corner.
+       The top's files hold the top's wires only. Read the slice's at each
+       slice instance.
+   * - SDC
+     - ``<block>_func.sdc``, ``<block>_shift.sdc``
+     - The constraints of each mode as the timer read them on the extracted
+       wires, with every port budget's reference register named.
+
+Abstracts
+---------
+
+The top's abstract closes M1 to M9 over the whole die except the pins,
+because the top routes signals on M2 to M7 everywhere and carries power on M8
+and M9. You cannot route across the block. The link ports are pins on M4 and
+M5 at the north and south edges, and ``VDD`` and ``VSS`` are pins on the M9
+straps, 17 and 16 of them, which take the bumps. ``VDDPLL`` enters on six M8
+pins at the west edge. The PLL and its 10 um halo (3.1 to 63.1 um by 120.4 to
+188.4 um) are closed on every layer and no M9 strap crosses them, so you must
+place no bump strap of your own over the PLL.
+
+The slice's abstract is the one the top is built with. It is given for
+timing or floorplanning the slice on its own, and is not needed to integrate
+``noosa_top``.
+
+Timing models
+-------------
+
+The slice's models are made in the constraints' flow mode, with
+``test_mode`` and ``scan_en`` free, so that one model serves both modes.
+
+The top's models are made in mode ``shift``. In ``func`` the core clock
+starts at the PLL's output inside the block, so a model of that mode has no
+arc at any link port. In ``shift`` the clock enters at ``scan_clk`` and
+reaches the same clock trees through the test clock multiplexers at their
+roots, so the arcs at the link ports are those of ``func`` taken from a port.
+Time the link interface with the top's model as follows:
+
+#. Clock ``scan_clk`` at 1,111 ps.
+#. Give the clock of the outside registers a source latency of the late
+   origin for launch and the early origin for capture, from
+   ``noosa_top_<corner>_origin.txt``.
+#. Set the link budgets of 445 ps as input and output delays on that clock.
+
+The shift model is a little pessimistic against the top's own ``func``
+timing. At the slow corner ``link0_rx_valid`` has a slack of 273.5 ps with the
+model against 294.4 ps in ``func``, and ``link0_tx_valid`` 228.2 ps against
+233.1 ps. The model leaves out the constraints' exceptions that name a
+``-through`` or ``-to`` point.
+
+Parasitics
+----------
+
+The SPEF files come from the same extraction that the flow's timing uses,
+with the platform's rules file and via resistances. That rules file holds a
+single model, so the slow, typical and fast files are the same parasitics,
+as in the flow's own timing at every corner. The top's slow file matches the
+flow's ``6_final.spef`` to one resistor value in its fifth digit.
+
+Reading the views back
+----------------------
+
+``make views`` ends with a read-back of every view, and ``make views-check``
+repeats it. Every read-back fails the make run if its view is wrong.
+``make views-check-fault`` plants one fault in each kind of view and passes
+only if each read-back fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 32
+
+   * - Read-back
+     - What it does
+     - Result (slice, top)
+   * - LEF and Liberty
+     - Links the block in a wrapper, compares the pins of abstract and
+       model, and times one link input and output against the budget
+       (485 ps at the slice, 445 ps at the top) at the slow corner
+     - ``rx_valid`` +427.1 ps, ``tx_valid`` +425.1 ps; ``link0_rx_valid``
+       +273.5 ps, ``link0_tx_valid`` +228.2 ps
+   * - GDS
+     - Counts the top cells, the slice instances and the slice's layout in
+       the top, against the slice's own GDS
+     - one top cell; one top cell, eight slices of 165 child cells each
+   * - Netlist and SPEF
+     - Reads both at each corner and counts the drivers without parasitics
+     - none at any corner (27,740 instances, 25,082 at the top)
 
 
 Using the views
@@ -28,8 +155,9 @@ Using the views
 You place the block from its LEF, which gives the outline, the pins and the
 obstructions. Keep chip-level wires out of the PLL and its halo (section PLL
 keep-out). The GDS is merged into the chip in place of the LEF at stream-out,
-and it holds the slices' and memories' layouts. The PLL appears in it as its
-abstract, so the PLL's own layout must be merged in its place.
+and it holds the slices' and the standard cells' layouts. The memories and
+the PLL appear in it as empty cells, so their own layouts must be merged in
+their place.
 
 For chip-level timing you read the block's Liberty model at each corner, or,
 for the timing of paths that enter the block, its netlist with the SPEF of
