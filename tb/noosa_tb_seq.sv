@@ -388,7 +388,46 @@ package noosa_tb_seq;
         cfg_post(l, request(2, l, R_STATUS, 0));
     endtask
 
-    // Read the entries that the traffic used, which a core reset leaves at 0
+    // Open entries from first on toward output 7, each closed again by an EOC
+    // once its open is answered. A closed entry keeps its destination until a
+    // core reset, so every destination bit is 1 and a bit that the reset
+    // misses reads back.
+    static task automatic hold_destinations(input int first);
+      bit busy;
+      for (int e = first; e < ENTRIES; e++) begin
+        for (int l = 0; l < LINKS; l++) begin
+          open_post(l, e, tag_for(l, e, 0), LINKS - 1);
+          pc_enable[l][e] = 1'b0;
+        end
+        for (int l = 0; l < LINKS; l++) begin
+          open_check(l);
+          pc_remaining[l][e] = 0;
+          pc_close[l][e] = 1'b1;
+        end
+      end
+
+      // wait for the last EOCs to leave
+      busy = 1'b1;
+      for (int i = 0; i < 2000 && busy; i += 16) begin
+        busy = 1'b0;
+        for (int l = 0; l < LINKS; l++)
+          for (int e = first; e < ENTRIES; e++)
+            if (pc_state[l][e] != P_CLOSED)
+              busy = 1'b1;
+        if (busy)
+          cycles(16);
+      end
+      if (busy)
+        error($sformatf("entries %0d to %0d did not all close", first, ENTRIES - 1));
+
+      for (int l = 0; l < LINKS; l++)
+        expect_read(l, l, ENTRIES - 1, ((LINKS - 1) << 10) | tag_for(l, ENTRIES - 1, 0),
+                    "closed CONN keeps its tag and destination");
+      $display("%0.0f ns entries %0d to %0d opened toward output %0d and closed on every link",
+               $realtime, first, ENTRIES - 1, LINKS - 1);
+    endtask
+
+    // Read entries 0 to count-1, which a core reset leaves at 0
     static task automatic check_entries_cleared(input int count, input string where);
       logic [31:0] response;
       int result;
@@ -950,7 +989,11 @@ package noosa_tb_seq;
       if (status != 0)
         error($sformatf("PLL_CTRL write status %0d", status));
       traffic(M_FULL, PICK_ORDER, 0);
-      cycles(1500);
+
+      // the other entries take their destinations under the traffic, which
+      // runs on for more than the 1,500 cycles it was given alone
+      hold_destinations(4);
+      cycles(100);
 
       // pin reset in mid-traffic, requests waiting for the first cycle
       $display("%0.0f ns pin reset in mid-traffic, requests waiting for the first cycle", $realtime);
@@ -959,7 +1002,7 @@ package noosa_tb_seq;
       wait_up(400);
       async_window = 1'b0;
       check_status_reads("after pin reset in traffic");
-      check_entries_cleared(4, "after pin reset in traffic");
+      check_entries_cleared(ENTRIES, "after pin reset in traffic");
       expect_pll_ctrl(2, 16'h0009, "PLL_CTRL after pin reset");
       drain(100);
 
@@ -972,7 +1015,7 @@ package noosa_tb_seq;
       check_status_reads("after idle pin reset");
       open_set(4, 1, 5, 1'b0);
       traffic(M_FULL, PICK_ORDER, 0);
-      measure(1000, 2000);
+      measure(500, 2000);
       if (least_rate(1'b1, -1) < 490)
         error($sformatf("after pin reset: %0d packets per 1000 cycles", least_rate(1'b1, -1)));
       check_tx_credits_used(0);
@@ -1026,7 +1069,7 @@ package noosa_tb_seq;
       $display("%0.0f ns reopened connections run at full rate", $realtime);
       open_set(4, 7, 3, 1'b0);
       traffic(M_FULL, PICK_ORDER, 0);
-      measure(1000, 2000);
+      measure(500, 2000);
       if (least_rate(1'b1, -1) < 490)
         error($sformatf("after soft reset: %0d packets per 1000 cycles", least_rate(1'b1, -1)));
       check_tx_credits_used(0);
@@ -1062,7 +1105,7 @@ package noosa_tb_seq;
       $display("%0.0f ns reopened connections run at full rate", $realtime);
       open_set(4, 1, 6, 1'b0);
       traffic(M_FULL, PICK_ORDER, 0);
-      measure(1000, 2000);
+      measure(500, 2000);
       if (least_rate(1'b1, -1) < 490)
         error($sformatf("after loss of lock: %0d packets per 1000 cycles", least_rate(1'b1, -1)));
       check_tx_credits_used(0);
