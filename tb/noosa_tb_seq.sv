@@ -1501,6 +1501,26 @@ package noosa_tb_seq;
       // packets on their way to output s are not queued
       check_pool(l, entries, "after the reopens", 1'b0);
 
+      // open at the full pool and let output b free buffers while the open is
+      // answered; the entry must then take credits, which it never does while
+      // OPENING, and deliver. Lending leaves the target's two buffers free, so
+      // the tail is still allocated within three cycles, before the response.
+      pool_close(l, last);
+      open_post(l, last, pool_tag(last), s);
+      pc_remaining[l][last] = 6;
+      cycles(6);
+      withhold[b] = 1'b0;
+      open_check(l);
+      for (int i = 0; i < 400 && conn_recv[l][pool_tag(last)] < 6; i++)
+        cycles(1);
+      if (conn_recv[l][pool_tag(last)] != 6)
+        error($sformatf("link %0d: entry %0d opened at a full pool delivered %0d of 6 packets", l,
+                        last, conn_recv[l][pool_tag(last)]));
+      expect_read(l, l, last, 16'h8000 | (s << 10) | pool_tag(last),
+                  "CONN of the entry opened at a full pool");
+      $display("%0.0f ns link %0d: entry %0d opened at a full pool is OPEN and delivered %0d packets",
+               $realtime, l, last, conn_recv[l][pool_tag(last)]);
+
       // partner resets just after word 1, with the queues moving
       withhold[b] = 1'b0;
       for (int k = 0; k < 3; k++) begin
