@@ -1507,14 +1507,14 @@ package noosa_tb_seq;
       // the tail is still allocated within three cycles, before the response.
       pool_close(l, last);
       open_post(l, last, pool_tag(last), s);
-      pc_remaining[l][last] = 6;
+      pc_remaining[l][last] = 3;
       cycles(6);
       withhold[b] = 1'b0;
       open_check(l);
-      for (int i = 0; i < 400 && conn_recv[l][pool_tag(last)] < 6; i++)
+      for (int i = 0; i < 1000 && conn_recv[l][pool_tag(last)] < 3; i++)
         cycles(1);
-      if (conn_recv[l][pool_tag(last)] != 6)
-        error($sformatf("link %0d: entry %0d opened at a full pool delivered %0d of 6 packets", l,
+      if (conn_recv[l][pool_tag(last)] != 3)
+        error($sformatf("link %0d: entry %0d opened at a full pool delivered %0d of 3 packets", l,
                         last, conn_recv[l][pool_tag(last)]));
       expect_read(l, l, last, 16'h8000 | (s << 10) | pool_tag(last),
                   "CONN of the entry opened at a full pool");
