@@ -633,4 +633,40 @@ module noosa_qm #(
     end
   end
 
+  // Checks of the buffer pipeline (simulation only). Synthesis drops the assertions, and with
+  // them the only reader of reset_seen, so the netlist is unchanged. The checks wait until the
+  // reset input has been low at a clock edge and is high again: a gate-level run starts the
+  // top's core reset register, which drives rst_n, from a random value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The tail of a closed queue is freed at G+4 and a dequeue frees its buffer at G+3, through
+  // one free port. The allocator never grants a source in consecutive cycles, so a dequeue free
+  // cannot come at G+4 (review difference D2).
+  a_free_single: assert property (
+    @(posedge clk) disable iff (!reset_seen || !rst_n)
+    !(read_valid && close_pending)
+  ) else $error("queue manager: tail free of buffer %0d met the dequeue free of buffer %0d", close_buffer, read_buffer);
+
+  // A held write shares the enable and address of its pair with a read, and would be written
+  // at the read address (review difference D4)
+  a_held_write_alone: assert property (
+    @(posedge clk) disable iff (!reset_seen || !rst_n)
+    !(write_defer && read_now && read_addr[0] == defer_tail[0])
+  ) else $error("queue manager: held write of buffer %0d met a read of buffer %0d in its pair", defer_tail, read_addr);
+
+  // The bitmaps, the spares and the count change at the same edges, so they agree at every edge
+  // once the reset has acted. They part only if two buffers are freed in one cycle, an enqueue
+  // finds no valid spare, or a decode sets or clears the wrong bit.
+  a_free_count: assert property (
+    @(posedge clk) disable iff (!reset_seen || !rst_n)
+    10'($countones(free_map[0]) + $countones(free_map[1]) + $countones(spare_valid)) == free_count
+  ) else $error("queue manager: %0d free buffers in the bitmaps and spares, FREE counts %0d",
+                $countones(free_map[0]) + $countones(free_map[1]) + $countones(spare_valid), free_count);
+
 endmodule
