@@ -90,3 +90,20 @@ reason = "the shared configuration write bus is 16 bits wide, and the slice's re
 
 [power]
 mode = "func"
+
+# The queue manager's assertions (design review, differences D2 and D4, and the free list's
+# surviving mutants), each seen to catch a planted fault
+[[fault]]
+name = "late_tail_free"
+patch = "tests/faults/late_tail_free.patch"
+fails = "bench"
+
+[[fault]]
+name = "late_held_write"
+patch = "tests/faults/late_held_write.patch"
+fails = "bench"
+
+[[fault]]
+name = "clear_decode_inverted"
+patch = "tests/faults/clear_decode_inverted.patch"
+fails = "bench"

@@ -143,6 +143,23 @@ name = "late_crossbar"
 patch = "tests/faults/late_crossbar.patch"
 fails = "bench"
 
+# The queue manager's assertions (design review, differences D2 and D4, and the free list's
+# surviving mutants), each seen to catch a planted fault
+[[fault]]
+name = "late_tail_free"
+patch = "tests/faults/late_tail_free.patch"
+fails = "bench"
+
+[[fault]]
+name = "late_held_write"
+patch = "tests/faults/late_held_write.patch"
+fails = "bench"
+
+[[fault]]
+name = "clear_decode_inverted"
+patch = "tests/faults/clear_decode_inverted.patch"
+fails = "bench"
+
 # Bump feed points, written by flow/top/bumps.py from the power grid's DEF
 # 116 VDD and 97 VSS bumps at a 40 um pitch a rail, 16 um pads
 [power]
