@@ -669,4 +669,14 @@ module noosa_qm #(
   ) else $error("queue manager: %0d free buffers in the bitmaps and spares, FREE counts %0d",
                 $countones(free_map[0]) + $countones(free_map[1]) + $countones(spare_valid), free_count);
 
+  // The count cannot see a buffer that stays set in the bitmap but is never found. Check that
+  // each pair's search gives its lowest free buffer, and a result exactly when one is free.
+  for (genvar p = 0; p < 2; p++) begin : g_search_check
+    a_search_lowest: assert property (
+      @(posedge clk) disable iff (!reset_seen || !rst_n)
+      (search_result[p][8] ? 256'b1 << search_result[p][7:0] : 256'b0) == (free_map[p] & (~free_map[p] + 256'b1))
+    ) else $error("queue manager: search of pair %0d gave buffer %0d (found %0b), not the lowest free one",
+                  p, search_result[p][7:0], search_result[p][8]);
+  end
+
 endmodule
