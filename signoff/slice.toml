@@ -107,3 +107,8 @@ fails = "bench"
 name = "clear_decode_inverted"
 patch = "tests/faults/clear_decode_inverted.patch"
 fails = "bench"
+
+[[fault]]
+name = "search_bit_stuck"
+patch = "tests/faults/search_bit_stuck.patch"
+fails = "bench"

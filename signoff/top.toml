@@ -160,6 +160,11 @@ name = "clear_decode_inverted"
 patch = "tests/faults/clear_decode_inverted.patch"
 fails = "bench"
 
+[[fault]]
+name = "search_bit_stuck"
+patch = "tests/faults/search_bit_stuck.patch"
+fails = "bench"
+
 # Bump feed points, written by flow/top/bumps.py from the power grid's DEF
 # 116 VDD and 97 VSS bumps at a 40 um pitch a rail, 16 um pads
 [power]
