@@ -661,8 +661,8 @@ module noosa_qm #(
   ) else $error("queue manager: held write of buffer %0d met a read of buffer %0d in its pair", defer_tail, read_addr);
 
   // The bitmaps, the spares and the count change at the same edges, so they agree at every edge
-  // once the reset has acted. They part only if two buffers are freed in one cycle, an enqueue
-  // finds no valid spare, or a decode sets or clears the wrong bit.
+  // once the reset has acted. They part if an enqueue finds no valid spare, a buffer is freed
+  // twice, or a decode sets or clears the wrong bit. A lost free (D2) leaves them equal.
   a_free_count: assert property (
     @(posedge clk) disable iff (!reset_seen || !rst_n)
     10'($countones(free_map[0]) + $countones(free_map[1]) + $countones(spare_valid)) == free_count
