@@ -368,8 +368,8 @@ Points open in the specification
 
 The protocol models' decisions are rules of the specification. Where the RTL
 as built differs from them, the specification states what the RTL does, and
-the difference is listed here. None has been checked by a model run or a
-test.
+the difference is listed here, with the model run, assertion or test that
+now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -381,19 +381,40 @@ test.
      - Proposed fix
      - Test or run
    * - D1
-     - The model takes the tail of an OPENING connection from the prefetch
-       register at the first edge at which no enqueue takes it. The RTL takes
-       it from the search result of a pair whose spare is valid and not taken
-       in that cycle, and writes it to head and tail one edge later. The
-       entry becomes OPEN only if the response is sent after that, but a
-       response sent while the tail is still pending is not remembered, so
-       the entry would stay OPENING. The response path of about ten cycles
-       keeps this from happening unless the allocation waits for a free
-       buffer.
+     - The RTL takes the tail of an OPENING connection from the search
+       result of a pair whose spare is valid and not taken in that cycle,
+       and writes it to head and tail one edge later. Since commit 1fcf032
+       a response that leaves before that write is kept on record until the
+       next accepted open, and the entry becomes OPEN one edge after the
+       tail write. Before it, such an entry stayed OPENING until the slice
+       sent another configuration response. The pipeline model now
+       allocates the tail and keeps the response as the RTL does. It sends
+       only the open's own response, whereas in the RTL any configuration
+       response sets the record.
      - moderate
-     - Hold the move to OPEN until the tail is written, and model the RTL's
-       allocation in the pipeline model.
-     - pipeline model, ``churn``
+     - Done. The pipeline model holds the move to OPEN until the tail write
+       and checks it with the invariants ``OPEN only with the tail
+       written``, ``OPEN only after the response`` and ``response kept
+       until OPEN``. The fault switches ``EARLY_OPEN_RESPONSE`` (the entry
+       takes the response before the tail write) and
+       ``FORGET_EARLY_RESPONSE`` (the RTL before commit 1fcf032) each make
+       it fail. The specification and the port notes state both orders.
+     - pipeline model (``make model`` on commit abb4247, no error in
+       74,630 states, both fault copies stop on the invariant named).
+       ``pool`` opens the last entry of each slice while the pool is full
+       (``FREE`` 3 or 4), releases the withheld output while the open is
+       answered, and checks that the entry takes credits, delivers three
+       packets and reads open. It does not reach the difference: lending
+       always leaves the closed entry's two buffers in the free list beside
+       the two spares, so the tail is taken within three cycles of the
+       write, and the response follows about ten cycles after it. With the
+       hold undone (tests/faults/d1_early_response.patch, a planted copy of
+       the RTL before commit 1fcf032) every bench run still passes, so no
+       bench run covers the fix, and the patch is not a sign-off fault. The
+       pipeline model's fault ``FORGET_EARLY_RESPONSE`` is the check that
+       fails on the old behaviour. ``churn`` opens under traffic without
+       emptying the pool, so it does not reach a response that leaves before
+       the tail write either.
    * - D2
      - The model frees the EOC's buffer and the tail, and closes the entry,
        at one edge. The RTL frees the buffer and closes the entry at G+3 and
@@ -402,29 +423,44 @@ test.
        against grants in consecutive cycles prevents.
      - minor
      - Assert that a dequeue free never meets a tail free, and model the
-       one-edge delay.
-     - pipeline model, ``churn``. An assertion in the queue manager was
-       written and taken out again: gate-level simulation starts the slice
-       from random states, the slice sees only the core reset register, which
-       takes the pin reset at the first clock edge, and the assertion fired
-       at that edge in 72 gate-level runs of the top's sign-off. The
-       assertion stays unwritten until the slice has a way to hold it off.
+       one-edge delay. The assertion is written; the pipeline model still
+       frees the buffer and the tail at one edge.
+     - pipeline model, ``churn``. The assertion ``a_free_single`` in the
+       queue manager fails when a dequeue free and a tail free come in the
+       same cycle. Every assertion of the queue manager is held off until
+       the slice's reset input has been low at a clock edge and is high
+       again, so a gate-level run that starts from random states cannot
+       trip it before the reset has acted. The 48 gate-level runs on the
+       top's synthesized netlist, with the slices as RTL, pass. The planted
+       fault ``late_tail_free``, which frees the tail one cycle later, fails
+       the bench on this assertion at both levels.
    * - D3
-     - The model has one prefetch register. The RTL has one spare per pair,
-       and an enqueue takes the spare of pair 0 unless it has none.
+     - The RTL keeps one spare per pair, and an enqueue takes the spare of
+       pair 0 unless it has none. The pipeline model now has both spares,
+       the enqueue's choice between them, the spare taken in the first
+       cycle of the write even when the write waits, and the reload at the
+       edge that takes a spare or at the first edge at which its pair has a
+       free buffer. An enqueue with neither spare valid is an error in the
+       model. The RTL has no check for it and would take the stale spare of
+       pair 1, relying on the credit rule alone.
      - minor
-     - Model two spares.
-     - pipeline model
+     - Done. The model has two spares (commit abb4247). Its state count
+       rose from 51,157 to 74,630, and the run takes 12 s against the limit
+       of 300 s.
+     - pipeline model (``make model`` on commit abb4247, no error). No
+       bench run aims at the choice of spare or at an enqueue with neither
+       spare valid.
    * - D4
      - The model requires that a held write is never met by a second read of
-       its pair, and that the RTL asserts it. The RTL has no assertion. If the
-       case arose, the SRAM enable would write the held packet at the read
-       address.
+       its pair, and that the RTL asserts it. If the case arose, the SRAM
+       enable would write the held packet at the read address.
      - moderate
      - Add the assertion in the queue manager.
-     - no bench run, since the assertion is not written: it would stand in
-       the queue manager and meet the same random start as the one of D2.
-
+     - The assertion ``a_held_write_alone`` in the queue manager fails when a
+       held write and a read of the same pair come in the same cycle. It is
+       held off until the reset has acted, as for D2. The planted fault
+       ``late_held_write``, which holds a deferred write for a second cycle,
+       fails the bench on this assertion at both levels.
 
 Surviving mutants
 =================
@@ -466,30 +502,43 @@ with the reason. The level and the line of RTL name each one.
      - ``noosa_qm.sv`` free list: the clear decode of one buffer inverted
        (slice 5); one search bit stuck at 0 (slice 0); one node of the
        search tree stuck at 0 (slice 7)
-     - Each hides one or two buffers from the free list for good. The
-       lending rule keeps at least two buffers unpromised, so at most 510 of
-       the 512 are ever needed and the pool never runs short. ``FREE``
-       counts apart from the bitmap and still reads correctly.
-     - None at the ports. The ``pool`` run already holds 509 buffers in
-       every slice, and fails when several buffers in both pairs are hidden.
-       An assertion in the queue manager that the bitmap's free count and
-       the valid spares equal ``FREE`` would catch all three, and is not
-       written.
+     - The decode mutant clears a second bit of the bitmap with each
+       buffer taken. The two search mutants leave buffers set in the bitmap
+       that the search never returns. The lending rule keeps at least two
+       buffers unpromised, so at most 510 of the 512 are ever needed and the
+       pool never runs short. ``FREE`` counts apart from the bitmap and
+       still reads correctly.
+     - None that the mutant check can see. The queue manager asserts that
+       the bitmaps and the valid spares hold as many buffers as ``FREE``
+       counts (``a_free_count``), and that each pair's search gives its
+       lowest free buffer (``a_search_lowest``). The count cannot see the
+       two search mutants, because the hidden buffers stay in the bitmap.
+       The decode mutant and the search bit mutant, planted in every slice
+       as the faults ``clear_decode_inverted`` and ``search_bit_stuck``,
+       fail the bench on these assertions at both levels. The sign-off command
+       draws its mutants from the RTL with the assertions removed, so all three still
+       survive (top, 28 of 30 and 19 of 20). The search bit fault was caught
+       only in ``uniform`` and only in slice 5. A check at the ports is
+       still to be written.
    * - slice
      - ``noosa_qm.sv`` (connection table): a lost reset of the entries'
        destinations
      - The simulator starts every register at 0, so a read after power-on
-       cannot see it.
-     - ``reset_pin``, ``reset_soft`` and ``reset_lock`` read ``CONN`` 0 to 3
-       of every slice after each reset in mid-traffic, when those entries
-       had held destinations, and expect 0. With the reset of every entry's
-       destination removed by hand, all three fail. The drawn mutant still
-       survives (mutant draw of the CI run at commit a61f81b, and
-       ``reset_pin`` alone with it on reads 0 from entries 0 to 3), so it
-       touches a bit of the reset that these reads do not see, most likely
-       an entry that the reset runs never open. Which bit it is was not
-       traced. A read of every entry after a reset, once every entry has
-       held a destination, is the test still to write.
+       cannot see it, and the reset runs read back only entries 0 to 3.
+     - ``reset_pin`` opens entries 4 to 31 of every link toward output 7
+       under the traffic and closes each again with an EOC, so every
+       destination bit of those entries is 1. It reads ``CONN`` 31 back with
+       its tag and destination, and after the pin reset in mid-traffic it
+       reads ``CONN`` 0 to 31 of every slice and expects 0. In slice 0, where
+       the slice's draw places its mutants, the reads of entries 0 to 3 in
+       ``reset_pin``, ``reset_soft`` and ``reset_lock`` follow destinations 2,
+       1 and 4, so together they see every destination bit of those entries.
+       The drawn mutant therefore lies in the destination of an entry from 4
+       to 31, which no reset run had opened before. With the reset of every
+       entry's destination removed by hand, ``reset_pin``, ``reset_soft`` and
+       ``reset_lock`` fail. With only bit 2 of entry 17 left without reset,
+       ``reset_pin`` alone fails (``CONN`` 17 reads 0x1000). The mutant draw
+       itself was run again in the release record.
    * - slice
      - ``noosa_qm.sv`` (connection state): an open that checks the state of
        entry i^1 in place of entry i while its tail buffer is allocated
