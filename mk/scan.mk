@@ -66,7 +66,7 @@ scan-shift-rtl-top: THREADS = 2
 scan-shift-rtl-top: $(SCAN_SLICE_NETLIST)
 	$(call scan_simulate,$(SCAN_DIR)/rtl_top,scan_shift_top_tb,$(SCAN_TOP_BENCH) \
 	  $(filter-out views/noosa_pll_stub.v,$(TOP_RTL)) $(SCAN_SLICE_NETLIST),\
-	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) )),CHAINS=16)
+	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) )),CHAINS=16 NETLIST=0)
 	$(call scan_expect_pass,$(SCAN_DIR)/rtl_top,scan-shift-rtl-top)
 
 # scan_expect_fault: run folder, name, chains that must fail (and no other)
@@ -83,9 +83,21 @@ define scan_expect_fault
 endef
 scan_space := $(subst ,, )
 
+# scan_expect_clear_fault: run folder, name; every chain must pass and the core reset clear check fail
+define scan_expect_clear_fault
+	@code=$$(cat $(1)/exit_code); log=$(1)/sim.log; \
+	if [ "$$code" != 0 ] && grep -q '^SCAN FAIL' $$log && grep -q 'FAIL core reset clear' $$log \
+	    && ! grep -q 'FAIL chain' $$log; then \
+	  echo "scan: $(2) caught by the core reset clear check, every chain intact"; \
+	else \
+	  echo "scan: $(2) was not caught as seeded (exit code $$code)"; tail -5 $$log; exit 1; \
+	fi
+endef
+
 # Seeded faults in copies of the netlists
 # The slice gets a cut in chain 1 and an inverted stage in chain 0. The top gets a stage of
-# chain 16 that is cleared while LOCK is low, the fault of design review R4.
+# chain 16 that is cleared while LOCK is low, the fault of design review R4, and a core reset
+# clear that soft_reset_active still reaches in test mode.
 scan-shift-fault: THREADS = 2
 scan-shift-fault: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) tests/cases/scan_fault.py
 	@test -f $(SCAN_TOP_LAYOUT) || { echo "scan: FAIL, the top's stitched layout $(SCAN_TOP_LAYOUT) is missing"; exit 1; }
@@ -97,4 +109,8 @@ scan-shift-fault: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) tests/cases/scan_fau
 	$(call scan_simulate,$(SCAN_DIR)/fault_lock,scan_shift_top_tb,$(SCAN_TOP_BENCH) $(SCAN_DIR)/netlist/noosa_top_fault.v $(SCAN_SLICE_NETLIST),\
 	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) + $(call scan_flops,$(SCAN_TOP_NETLIST)) )),)
 	$(call scan_expect_fault,$(SCAN_DIR)/fault_lock,stage cleared by LOCK,16)
+	python3 tests/cases/scan_fault.py soft_reset $(SCAN_TOP_NETLIST) $(SCAN_DIR)/netlist/noosa_top_soft_reset.v
+	$(call scan_simulate,$(SCAN_DIR)/fault_soft_reset,scan_shift_top_tb,$(SCAN_TOP_BENCH) $(SCAN_DIR)/netlist/noosa_top_soft_reset.v $(SCAN_SLICE_NETLIST),\
+	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) + $(call scan_flops,$(SCAN_TOP_NETLIST)) )),)
+	$(call scan_expect_clear_fault,$(SCAN_DIR)/fault_soft_reset,soft reset left unmasked in the core reset clear)
 	@echo "scan-shift-fault: every seeded fault caught"

@@ -112,9 +112,32 @@ def seed_lock(text, instances):
     return text, added
 
 
+def seed_soft_reset(text, instances):
+    """Take the test_mode mask off the soft reset in the core reset synchronizer's clear."""
+    by_name = {name.strip().lstrip("\\"): (cell, pins, span) for cell, name, pins, span in instances}
+    soft = by_name.get("u_clkrst.soft_reset_active$_DFFE_PP_")
+    stages = [by_name.get(f"u_clkrst.u_core_reset_sync.{stage}$_DFF_PN0_") for stage in ("first_stage", "q")]
+    if soft is None or "QN" not in soft[1]:
+        sys.exit("scan fault: no soft_reset_active flop with a QN pin in the netlist")
+    if None in stages or len({pins.get("RESETN") for _, pins, _ in stages}) != 1:
+        sys.exit("scan fault: the two core reset synchronizer flops do not share one clear net")
+    clear = stages[0][1]["RESETN"]
+
+    # AND the inverted register output into the clear, as if test_mode did not mask it
+    added = (" wire scan_fault_net;\n"
+             f" AND2x2_ASAP7_75t_R scan_fault_and (.A({clear}),\n"
+             f"    .B({soft[1]['QN']}),\n"
+             "    .Y(scan_fault_net));\n")
+    for _, _, span in sorted(stages, key=lambda stage: stage[2], reverse=True):
+        text = replace_pin(text, span, "RESETN", "scan_fault_net")
+    print(f"scan fault: core reset clear {clear} gated by soft_reset_active ({soft[1]['QN']} inverted) "
+          "at both synchronizer flops")
+    return text, added
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("slice", "lock"))
+    parser.add_argument("kind", choices=("slice", "lock", "soft_reset"))
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -122,7 +145,7 @@ def main():
     with open(args.netlist) as handle:
         text = handle.read()
     instances = read_instances(text)
-    seed = seed_slice if args.kind == "slice" else seed_lock
+    seed = {"slice": seed_slice, "lock": seed_lock, "soft_reset": seed_soft_reset}[args.kind]
     text, added = seed(text, instances)
 
     # Add the new cells to the module that holds the chains

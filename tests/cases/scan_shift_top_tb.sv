@@ -15,7 +15,8 @@
     .link``n``_partner_up    (1'b0)
 
 module scan_shift_top_tb #(
-  parameter int CHAINS = 18
+  parameter int CHAINS = 18,
+  parameter bit NETLIST = 1
 );
 
   timeunit 1ps;
@@ -27,6 +28,8 @@ module scan_shift_top_tb #(
   localparam int  RESET_CYCLES = 4;
   localparam int  UNLOCK_CYCLES = 50;
   localparam int  MIN_LOCK_EDGES = 4;
+  localparam int  MIN_SOFT_RESET_EDGES = 4;
+  localparam time SETTLE = 1;
 
   logic scan_clk = 1'b0;
   logic ref_clk = 1'b0;
@@ -39,6 +42,13 @@ module scan_shift_top_tb #(
   logic lock_failed = 1'b0;
   int lock_rises = 0;
   int lock_falls = 0;
+  logic soft_reset_active;
+  logic soft_reset_last = 1'bx;
+  logic [1:0] core_reset_clear_n;
+  logic clear_failed = 1'b0;
+  int clear_misses = 0;
+  int soft_reset_rises = 0;
+  int soft_reset_falls = 0;
 
   noosa_top dut (
     `SCAN_LINK_PORTS(0),
@@ -103,6 +113,43 @@ module scan_shift_top_tb #(
     end
   end
 
+  // Probe the soft reset register and the core reset synchronizer's clear
+  // The netlist keeps the register's inverted output only, so its edges are counted from QN.
+  if (NETLIST) begin : g_netlist_probe
+    assign soft_reset_active = !dut.\u_clkrst.soft_reset_active$_DFFE_PP_ .QN;
+    assign core_reset_clear_n = {dut.\u_clkrst.u_core_reset_sync.q$_DFF_PN0_ .RESETN,
+                                 dut.\u_clkrst.u_core_reset_sync.first_stage$_DFF_PN0_ .RESETN};
+  end else begin : g_rtl_probe
+    assign soft_reset_active = dut.u_clkrst.soft_reset_active;
+    assign core_reset_clear_n = {2{dut.u_clkrst.core_reset_clear_n}};
+  end
+
+  // Check that the clear follows rst_n alone while test_mode is high
+  // The top's shift constraints declare the path from soft_reset_active into this synchronizer
+  // false, because the timer cannot see that test_mode = 1 masks it. This check holds that claim.
+  always @(soft_reset_active or core_reset_clear_n or rst_n) begin
+    #SETTLE;
+    if (core_reset_clear_n !== {2{rst_n}}) begin
+      clear_misses++;
+      if (clear_misses <= 5) begin
+        $display("scan: FAIL core reset clear, %b at the synchronizer with rst_n %b and soft_reset_active %b at %0t ps",
+                 core_reset_clear_n, rst_n, soft_reset_active, $time);
+      end
+      clear_failed = 1'b1;
+    end
+  end
+
+  // Count soft_reset_active edges while shifting
+  always @(soft_reset_active) begin
+    if (shifting && soft_reset_last === 1'b0 && soft_reset_active === 1'b1) begin
+      soft_reset_rises++;
+    end
+    if (shifting && soft_reset_last === 1'b1 && soft_reset_active === 1'b0) begin
+      soft_reset_falls++;
+    end
+    soft_reset_last = soft_reset_active;
+  end
+
   initial begin
     $display("scan: top, %0d of %0d chains, test_mode and scan_en high, scan clock %0d ps",
              CHAINS, TOP_CHAINS, 2 * SCAN_HALF);
@@ -123,7 +170,16 @@ module scan_shift_top_tb #(
       $display("scan: FAIL, LOCK toggled fewer than %0d times each way", MIN_LOCK_EDGES);
       lock_failed = 1'b1;
     end
-    if (failed || lock_failed) begin
+    // The RTL top has no chains 16 and 17, so its soft reset register never shifts there.
+    $display("scan: soft_reset_active rose %0d and fell %0d times during the shift", soft_reset_rises, soft_reset_falls);
+    if (!NETLIST) begin
+      $display("scan: soft reset toggles not required, since the RTL top's own flops do not shift");
+    end else if (soft_reset_rises < MIN_SOFT_RESET_EDGES || soft_reset_falls < MIN_SOFT_RESET_EDGES) begin
+      $display("scan: FAIL, soft_reset_active toggled fewer than %0d times each way", MIN_SOFT_RESET_EDGES);
+      clear_failed = 1'b1;
+    end
+    $display("scan: core reset clear differed from rst_n %0d times", clear_misses);
+    if (failed || lock_failed || clear_failed) begin
       $display("SCAN FAIL top");
       $fatal(1, "scan shift failed");
     end
