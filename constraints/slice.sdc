@@ -116,7 +116,8 @@ if {$slice_mode eq "flow"} {
 
 # Asynchronous link gate
 # port_en comes straight from the top's reset synchronizer and may fall while the clock is
-# stopped, so it has no clock and no hold check. It is bounded as the single cycle that it
+# stopped, so it has no clock and no hold check. The bound therefore joins an unclocked pin to
+# the gated outputs and lies inside no clock. It is bounded as the single cycle that it
 # takes when a soft reset drops it at a clock edge: 1,076 ps less the top's 400 ps to this pin.
 # The timer subtracts the 485 ps output budget of the gated ports from the bound, which leaves
 # the slice's gate and buffers 191 ps.

@@ -82,42 +82,53 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_half [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# Asynchronous inputs: rst_n and the PLL's LOCK are bounded to one core period into their synchronizers
-# and the reset synchronizers' clears, and get no hold check, because both change at any time.
+# Asynchronous inputs
+# rst_n has no clock and changes at any time. Bound it to one core period into the synchronizers
+# and their clears, in both modes, and drop its hold check, because every domain releases it
+# through a synchronizer of its own.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# LOCK has no clock either, since the PLL's views give it no timing arc. It is bounded the same
+# way into the lock synchronizer and the core reset clear.
 set_max_delay 1111 -ignore_clock_latency -from [get_pins u_pll/LOCK]
 set_false_path -hold -from [get_pins u_pll/LOCK]
 
 if {$mode eq "shift"} {
     # Both test clock multiplexers pass scan_clk alone here. ref_clk still reaches the reference
     # registers through a consensus term of its multiplexer, which test_mode = 1 holds still, so
-    # the two clocks never meet at a register.
+    # the two clocks never meet at a register. The group joins scan_clk and ref_clk only.
     set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks ref_clk]
 
-    # test_mode = 1 takes the soft reset out of the core reset clear, so the soft reset register,
-    # which shifts like every other, never reaches the core reset synchronizer here.
+    # This path lies inside scan_clk, because the soft reset register shifts like every other.
+    # test_mode = 1 takes soft_reset_active out of the core reset clear, but synthesis builds the
+    # clear as one AO32 with rst_n on both terms, so case analysis cannot block it and the timer
+    # reports a removal check on a path that never switches. The scan shift run (make scan-shift)
+    # asserts the mask instead, and fails if the clear ever differs from rst_n while
+    # soft_reset_active toggles.
     set_false_path -from [get_cells u_clkrst.soft_reset_active*] -to [get_cells u_clkrst.u_core_reset_sync.*]
 }
 
 if {$mode eq "func"} {
-    # Bound the requests from the core domain to one core period into the reference synchronizers,
+    # Bound the requests from core_clk to one core period into their ref_clk synchronizers,
     # instead of a clock group, so that a path left unsynchronized still fails.
     set to_ref_sync [get_pins {u_clkrst.u_soft_request_sync.first_stage*/D u_clkrst.u_pll_request_sync.first_stage*/D}]
     set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $to_ref_sync
     set_false_path -hold -from [get_clocks core_clk] -to $to_ref_sync
 
-    # Bound the acknowledge from the reference domain into its core synchronizer the same way.
+    # Bound the acknowledge from ref_clk into its core_clk synchronizer the same way.
     set to_core_sync [get_pins {u_clkrst.u_pll_ack_sync.first_stage*/D}]
     set_max_delay 1111 -ignore_clock_latency -from [get_clocks ref_clk] -to $to_core_sync
     set_false_path -hold -from [get_clocks ref_clk] -to $to_core_sync
 
-    # The held PLL control word is stable while its request crosses, so it is bounded like the request.
+    # The held PLL control word crosses from core_clk to ref_clk. It is stable while its request
+    # crosses, so it is bounded like the request.
     set ref_control [get_cells {u_clkrst.div_reg* u_clkrst.trim_reg* u_clkrst.bypass_reg*}]
     set_max_delay 1111 -ignore_clock_latency -from [get_cells u_clkrst.pll_held_data*] -to $ref_control
     set_false_path -hold -from [get_cells u_clkrst.pll_held_data*] -to $ref_control
 
-    # The control copy back into the core domain is loaded only while no write is in flight.
+    # The control copy crosses back from ref_clk to core_clk. It is loaded only while no write is
+    # in flight, so it is bounded like the acknowledge.
     set_max_delay 1111 -ignore_clock_latency -from $ref_control -to [get_cells u_clkrst.pll_ctrl*]
     set_false_path -hold -from $ref_control -to [get_cells u_clkrst.pll_ctrl*]
 
@@ -126,18 +137,19 @@ if {$mode eq "func"} {
     set core_scan_inputs [get_pins -quiet -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == SI"]
     set ref_scan_inputs [get_pins -quiet -of_objects [all_registers -clock ref_clk -edge_triggered] -filter "lib_pin_name == SI"]
     if {[llength $ref_scan_inputs]} {
-        # Bound the chain's step from the core domain into the reference flops like the other
-        # crossings. It carries data only in shift, where both domains run on scan_clk, because
-        # scan_en = 0 leaves every scan input unselected here.
+        # Bound the chain's step from core_clk into the ref_clk flops like the other crossings.
+        # It carries data only in shift, where both domains run on scan_clk and this line is not
+        # read, because scan_en = 0 leaves every scan input unselected here.
         set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $ref_scan_inputs
         set_false_path -hold -from [get_clocks core_clk] -to $ref_scan_inputs
 
-        # Bound the chain's step from the last reference flop back into the core domain the same way.
+        # Bound the chain's step from the last ref_clk flop back into core_clk the same way.
         set_max_delay 1111 -ignore_clock_latency -from [get_clocks ref_clk] -to $core_scan_inputs
         set_false_path -hold -from [get_clocks ref_clk] -to $core_scan_inputs
     }
 
-    # The soft reset from the reference domain asserts the core reset synchronizer asynchronously.
+    # The soft reset from ref_clk asserts the core_clk reset synchronizer asynchronously and is
+    # released through its two flops, so it is bounded like the other crossings.
     set core_reset_sync [get_cells u_clkrst.u_core_reset_sync.*]
     set_max_delay 1111 -ignore_clock_latency -from [get_cells u_clkrst.soft_reset_active*] -to $core_reset_sync
     set_false_path -hold -from [get_cells u_clkrst.soft_reset_active*] -to $core_reset_sync
