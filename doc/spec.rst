@@ -294,6 +294,93 @@ sent. Queued packets and open connections survive. The partner's side of the
 same event, including how it recovers the state of its own connections, is
 given in Noosa-EXP ports and registers, Link protocol.
 
+Timing exceptions
+-----------------
+
+The constraints of both levels time the paths inside each clock in full,
+but for one path of the top in shift. Every other exception bounds or
+removes paths that cross between ``core_clk`` and ``ref_clk``, or that start
+at a pin without a clock. The top bounds each of them to one core period
+(1,111 ps) with no hold check. A false or multicycle path inside one clock
+needs a proof or a testbench assertion, and the last row of the table is the
+only such path. Each exception has a comment beside it in the constraints
+that gives the same reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 26 38
+
+   * - Exception
+     - Mode
+     - Clocks joined
+     - Reason
+   * - ``rst_n``, bound and no hold (top)
+     - func, shift
+     - pin without a clock, into every domain
+     - asserted at any time and released through a synchronizer in each
+       domain
+   * - ``u_pll/LOCK``, bound and no hold (top)
+     - func, shift
+     - PLL pin without a timing arc, into the lock synchronizer and the
+       core reset clear
+     - lock is asynchronous, and the core reset is released through its
+       synchronizer
+   * - soft reset and PLL requests into their synchronizers (top)
+     - func
+     - ``core_clk`` to ``ref_clk``
+     - two-flop synchronizers
+   * - PLL acknowledge into its synchronizer (top)
+     - func
+     - ``ref_clk`` to ``core_clk``
+     - two-flop synchronizer
+   * - held PLL control word into ``div_reg``, ``trim_reg`` and
+       ``bypass_reg`` (top)
+     - func
+     - ``core_clk`` to ``ref_clk``
+     - held from the request until the acknowledge, and loaded on the
+       synchronized request
+   * - control copy back into ``pll_ctrl`` (top)
+     - func
+     - ``ref_clk`` to ``core_clk``
+     - loaded only while ``pll_busy`` is low, so no write is in flight
+   * - scan chain 16, steps between the domains (top)
+     - func
+     - ``core_clk`` to ``ref_clk`` and back, at scan inputs
+     - ``scan_en`` = 0 leaves every scan input unselected, and in shift the
+       same steps are timed in full on ``scan_clk``
+   * - soft reset into the core reset synchronizer (top)
+     - func
+     - ``ref_clk`` to ``core_clk``
+     - asserted asynchronously and released through the synchronizer's two
+       flops
+   * - ``port_en``, bound and no hold (slice)
+     - func, shift
+     - pin without a clock, to ``up``, ``rx_credit`` and ``tx_valid``
+     - may fall while the clock is stopped, and is bounded as the one cycle
+       it takes after a soft reset, less the top's 400 ps
+   * - clock group of ``scan_clk`` and ``ref_clk`` (top)
+     - shift
+     - ``scan_clk`` and ``ref_clk``
+     - with ``test_mode`` = 1 both clock multiplexers pass ``scan_clk``, and
+       ``ref_clk`` reaches them only through a consensus term held still
+   * - false path from ``soft_reset_active`` to the core reset synchronizer
+       (top)
+     - shift
+     - inside ``scan_clk``
+     - assertion in the scan shift simulation (``make scan-shift``) that
+       the clear at both synchronizer flops equals ``rst_n`` while
+       ``soft_reset_active`` toggles. ``make scan-shift-fault`` shows that
+       it fails on a netlist without the mask.
+
+In shift the path of the last row is blocked by logic and not by case
+analysis. Synthesis builds the clear as one complex gate (an AO32 in the
+layout of run 011-release-bench), (``rst_n`` AND NOT ``soft_reset_active``
+AND ``LOCK``) OR (``rst_n`` AND ``test_mode``). With ``test_mode`` = 1 its
+output equals ``rst_n``, but the timer does not see that the two ``rst_n``
+inputs are one net and still times the path from ``soft_reset_active``
+(run top-10-timing-exceptions). The exception therefore stays, and the
+assertion holds what the timer cannot see.
+
 
 Memory organization and access schedule
 =======================================

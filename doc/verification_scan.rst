@@ -67,6 +67,15 @@ and relocks 16 reference edges after each release. The run fails unless
 ``LOCK`` was low at the start and rose and fell at least four times during the
 shift.
 
+The top run also watches the clear of the core reset synchronizer at both of
+its flops. While ``test_mode`` is high the clear must equal ``rst_n`` after
+every change of ``rst_n``, of the clear and of ``soft_reset_active``, and
+``soft_reset_active``, which shifts on chain 16, must rise and fall at least
+four times. This is the assertion behind the shift-mode false path from
+``soft_reset_active`` to that synchronizer (Noosa-EXP specification, Timing
+exceptions). ``make scan-shift-rtl-top`` reads the same signals in the RTL
+and requires no toggles, because the RTL top's own flops do not shift.
+
 A chain that fails one phase is reported and left out of the later phases, so
 that each chain is reported once. The testbench prints its progress and the
 length of every chain, ends with ``SCAN PASS`` or ``SCAN FAIL``, and exits
@@ -141,6 +150,12 @@ stitching at placement reported. ``LOCK`` rose and fell 177 times during the
 17,714 shift cycles of the top run. The slice run took 3 s and the top run 24 s
 of simulation. ``make scan-shift-rtl-top`` also passed on chains 0 to 15.
 
+The core reset clear check was added later and run with ``make scan-shift``
+and ``make scan-shift-fault`` on the final layouts of run 011-release-bench
+(run top-10-timing-exceptions). ``soft_reset_active`` rose and fell 2,211
+times each during the shift, the clear never differed from ``rst_n``, and
+every chain passed with the lengths above.
+
 Seeded faults
 =============
 
@@ -164,6 +179,12 @@ copy of it. The faults sit at the middle flop of their chain.
      - ``FAIL chain 16, output after zeros is 1, but 32 inverting stages
        give 0``: the stage toggles with ``LOCK``, so the output moves long
        before the ones arrive.
+   * - Core reset clear ANDed with the inverted output of
+       ``soft_reset_active`` at both synchronizer flops, as if ``test_mode``
+       did not mask the soft reset
+     - ``FAIL core reset clear, 00 at the synchronizer with rst_n 1 and
+       soft_reset_active 1``, 2,213 times, while all 18 chains pass. The
+       target passes only if this check fails and no chain does.
 
 What it does not cover
 ======================
@@ -185,6 +206,19 @@ What it does not cover
   wrong polarity, because its evaluation of the cells' sequential tables lets
   data pass more than one stage at a clock edge. A netlist run there needs
   other flop models.
+- ``make scan-shift-rtl-top`` exits 1 on the current RTL, although its 16
+  chains pass and it prints ``SCAN PASS``. The top's latency assertions of
+  design review R8 fire while random scan data moves through the slices.
+  This was seen with and without the core reset clear check
+  (run top-10-timing-exceptions), and the target is not part of
+  ``make signoff``.
+- On the final top netlist the fault script traces chain 16 through 17 of its
+  867 flops, because the search for the next scan input stops after four
+  buffers or inverters. The ``LOCK`` fault is then seeded at flop 9, which is
+  still on chain 16, and is caught there.
+- The core reset clear check reads two flops of the netlist by their
+  instance names. A new synthesis that renames them fails to elaborate the
+  testbench, which is a failure and not a silent pass.
 - The fault run checks which chains fail, not why. A real break of chain 16
   would also satisfy its check, which is why ``make scan-shift`` must pass as
   well.

@@ -204,3 +204,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 10 edges over the adjusted capacity, all with free tracks
      - 0 (360 windows)
      - 574.9 x 308.6 um die
+   * - top-10-timing-exceptions
+     - sign-off timing of 011's layouts, constraints with reasons (PARTIAL, 5 checks passed at each level)
+     - +30.4 (top); +20.9 (slice)
+     - 0
+     - +7.6 (top); +4.3 (slice)
+     - not rerun
+     - not rerun
+     - unchanged
