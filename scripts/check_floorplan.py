@@ -14,6 +14,8 @@ MEMORIES = ("fakeram_256x64", "fakeram7_256x32")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_LAYER = "M6"
 CHAINS = 2
+# The specification's slice utilization, at which the slice outline was frozen
+UTILIZATION_TARGET = 50.0
 UTILIZATION_TOLERANCE = 3.0
 EDGE_TOLERANCE = 0.1
 BAND_TOLERANCE = 0.02
@@ -180,7 +182,7 @@ def check_utilization(checker, design, sizes, settings):
             continue
         used += sizes[master][0] * sizes[master][1]
     checker.report(not missing, f"every cell has a LEF size{': missing ' + ', '.join(sorted(missing)) if missing else ''}")
-    target = float(settings.get("utilization", "nan")) * 100
+    target = UTILIZATION_TARGET
     utilization = 100 * used / core
     checker.report(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                    f"utilization {utilization:.1f}% of a {core:.0f} um2 core (target {target:.0f}% "

@@ -90,7 +90,9 @@ checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing, the test command of `.ci/run`; ends with `N passed, N failed` |
-| `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks |
+| `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks; `RELEASE=1` applies the release bars |
+| `make drc-draws` | two further draws of DRC windows at each level, and the windows that all draws cover |
+| `make pll-views` | the PLL's views rebuilt from their generator, which sign-off compares with the committed ones |
 | `make gds-slice views-slice gds-top` | the slice's flow, its views for the top, and the top's flow |
 | `make views` | the hand-off views of both levels under `build/views/`, from the routed databases, each read back (integration notes, Hand-off views) |
 | `make views-check-fault` | a planted fault in each kind of view, which its read-back must catch |
