@@ -521,24 +521,29 @@ with the reason. The level and the line of RTL name each one.
        only in ``uniform`` and only in slice 5. A check at the ports is
        still to be written.
    * - slice
-     - ``noosa_qm.sv`` (connection table): a lost reset of the entries'
-       destinations
-     - The simulator starts every register at 0, so a read after power-on
-       cannot see it, and the reset runs read back only entries 0 to 3.
+     - ``noosa_qm.sv`` (connection table): the reset term of the
+       destination write of entry 15 stuck at 1
+     - The drawn mutant is not a lost reset. The sign-off command's
+       mutated netlist (mutant 30 of the slice's draw) forces ``rst_n`` to 1
+       in the write enable of entry 15's destination, so that an open write
+       to ``CONN`` 15 presented in a cycle in which the slice's reset is low
+       still takes its destination. The configuration unit is held in the
+       same core reset, and its write strobe is low one cycle after the
+       reset asserts, so only a write on the bus in the first cycle of a
+       core reset shows the mutant. No run asserts the reset in that cycle.
      - ``reset_pin`` opens entries 4 to 31 of every link toward output 7
        under the traffic and closes each again with an EOC, so every
-       destination bit of those entries is 1. It reads ``CONN`` 31 back with
-       its tag and destination, and after the pin reset in mid-traffic it
-       reads ``CONN`` 0 to 31 of every slice and expects 0. In slice 0, where
-       the slice's draw places its mutants, the reads of entries 0 to 3 in
-       ``reset_pin``, ``reset_soft`` and ``reset_lock`` follow destinations 2,
-       1 and 4, so together they see every destination bit of those entries.
-       The drawn mutant therefore lies in the destination of an entry from 4
-       to 31, which no reset run had opened before. With the reset of every
-       entry's destination removed by hand, ``reset_pin``, ``reset_soft`` and
-       ``reset_lock`` fail. With only bit 2 of entry 17 left without reset,
-       ``reset_pin`` alone fails (``CONN`` 17 reads 0x1000). The mutant draw
-       itself was run again in the release record.
+       destination bit of those entries is 1. After the pin reset in
+       mid-traffic it reads ``CONN`` 0 to 31 of every slice and expects 0,
+       and ``reset_pin``, ``reset_soft`` and ``reset_lock`` read entries 0
+       to 3 after each reset. With the reset of every entry's destination
+       removed by hand, all three runs fail, and with only bit 2 of entry 17
+       left without reset, ``reset_pin`` fails (``CONN`` 17 reads 0x1000).
+       The drawn mutant survives these reads (release record, slice
+       mutants, and ``reset_pin`` run alone with it: entries 0 to 31 read
+       0). The test still to write times a core reset onto the cycle in
+       which an open write to ``CONN`` 15 reaches the slice, and reads the
+       entry afterwards.
    * - slice
      - ``noosa_qm.sv`` (connection state): an open that checks the state of
        entry i^1 in place of entry i while its tail buffer is allocated
