@@ -212,3 +212,19 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - not rerun
      - unchanged
+   * - 012-release-1.0 (slice)
+     - release 1.0: make signoff RELEASE=1 from a clean checkout (SIGNOFF PASS with --release), views, DRC draws
+     - +20.9
+     - 0
+     - +4.3
+     - 0
+     - 0 (3 draws, at least 81 of 182 windows)
+     - 16,188 die (49.6%), frozen
+   * - 012-release-1.0 (top)
+     - release 1.0: make signoff RELEASE=1 from a clean checkout (SIGNOFF PASS with --release), views, DRC draws
+     - +30.4 (top); +18.5 (flat, slow)
+     - 0
+     - +7.6 (top); +6.2 (flat, fast)
+     - 10 edges over the adjusted capacity, all with free tracks
+     - 0 (3 draws, at least 721 of 1,798 windows)
+     - 574.9 x 308.6 um die
