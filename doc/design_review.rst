@@ -468,9 +468,11 @@ Surviving mutants
 The sign-off command's mutant draws of run 010-release left four mutants
 alive at each level. Three got a new check in the testbench where the
 specification gives behaviour that the mutant breaks, and two of those are
-now caught at the top (28 of 30 in the CI run at commit a61f81b). The
-others behave as the correct design does at the ports, and are listed here
-with the reason. The level and the line of RTL name each one.
+now caught at the top. In release run 012-release-1.0 the top catches 28 of
+30 and 19 of 20, and the slice 26 of 30 and 20 of 20. The survivors below
+behave as the correct design does at the ports, or are seen only by an
+assertion, which the mutant draw does not run, and are listed with the
+reason. The level and the line of RTL name each one.
 
 .. list-table::
    :header-rows: 1

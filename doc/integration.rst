@@ -10,9 +10,9 @@ come from bumps over the block, and ``VDDPLL`` enters on M8 at the west
 edge. The ports, registers and link protocol are given in Noosa-EXP ports
 and registers.
 
-The layout figures below come from the routed block of run
-011-release-bench, and the timing figures from the flat timing of both
-levels on the layouts of that run. Figures that rest on the memories' or the
+The layout figures below come from the routed block of release run
+012-release-1.0, whose layouts are those of run 011-release-bench, and the
+timing figures from the flat timing of both levels in the release run. Figures that rest on the memories' or the
 PLL's views are estimates (section Estimates).
 
 
@@ -24,7 +24,8 @@ already in ``build/`` (``build/slice/7_route.odb`` and
 ``build/top/6_final.odb``) and reads each one back. It never starts the layout
 flow: route the levels first (``make gds-slice views-slice gds-top``). The
 views are written to ``build/views/slice/`` and ``build/views/top/``. They are
-build outputs and are not committed. A whole run took 160 s on four threads.
+build outputs and are not committed. In release run 012-release-1.0 a whole
+run took 181 s on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +177,7 @@ straight out from the slice's own link pins, so each link's 161 pins lie
 within the 59 um in front of its slice. Pin shapes are 0.024 x 0.5 um on M5
 and 0.084 x 0.024 um on M4.
 
-.. list-table:: Pins by edge (routed top of run 011)
+.. list-table:: Pins by edge (routed top of run 012-release-1.0)
    :header-rows: 1
    :widths: 12 8 34 10 12 24
 
@@ -239,7 +240,7 @@ at the core's registers. The block therefore uses at most
 setup uncertainty. Minimum input and output delays are 0 ps, so the block
 holds its own hold margin at every link pin.
 
-In the flat timing on the layouts of run 011 the link inputs keep +18.5 ps of
+In the flat timing of run 012-release-1.0 the link inputs keep +18.5 ps of
 setup slack (slow) and +45.3 ps of hold slack (fast) within these budgets, and
 the link outputs +198.7 ps and +61.0 ps. The worst input path, from
 ``link7_partner_up``, carries two hold buffers behind its port buffer, and it
@@ -283,8 +284,8 @@ registers:
      - +62.0
      - +37.5
 
-The phases come from the flat timing on the layouts of run 011, which gives
-the range that run 011 recorded (+62.0 to +73.7 ps slow, +37.5 to +45.3 ps
+The phases come from the flat timing of run 012-release-1.0, which gives
+the range that run 011 recorded as well (+62.0 to +73.7 ps slow, +37.5 to +45.3 ps
 fast). The mean register arrival is
 478.3 ps from the PLL output at the slow corner and 305.1 ps at the fast
 one, and ``link1_clk`` is the latest at both (552.0 and 350.4 ps).
@@ -337,9 +338,9 @@ masked from the reset synchronizers. Hold ``rst_n`` high while shifting.
 
 ``scan_in`` and ``scan_out`` have budgets of 50% of the 10 ns period outside
 the block (5,000 ps). Chains 2n and 2n+1 run through slice n, and chains 16
-and 17 through the top. The lengths are those of the stitching in run 011:
+and 17 through the top. The lengths are those of the stitching in run 012-release-1.0:
 
-.. list-table:: Scan chains (run 011)
+.. list-table:: Scan chains (run 012-release-1.0)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -364,8 +365,8 @@ and 17 through the top. The lengths are those of the stitching in run 011:
 
 A full load takes 2,912 shift cycles, 29.1 us at 100 MHz. The two stages of
 each of the top's six synchronizers (12 flops) are left out of the chains.
-The shift through all 18 chains, with ``LOCK`` toggling, passed on the
-routed layouts of run 011.
+The shift through all 18 chains, with ``LOCK`` and the soft reset register
+toggling, passed on the routed layouts of run 012-release-1.0.
 
 
 Supplies
@@ -406,8 +407,8 @@ The static drop of the block was judged with this bump plan:
      - one feed at the west edge of each of its six M8 strips
 
 Every pad that lies wholly on the die is used, except where the PLL's halo
-cuts the M9 straps. With these bumps, run 011 measured a static drop of
-1.84% on ``VDD`` and 1.75% on ``VSS`` at the top, 0.34% in a slice, and
+cuts the M9 straps. With these bumps, run 012-release-1.0 measured a static drop of
+1.84% on ``VDD`` and 1.75% on ``VSS`` at the top, 0.32% and 0.34% in a slice, and
 0.89% on ``VDDPLL`` in sign-off (0.51%, 3.2 mV at 3 mA, in the project's own
 analysis of the ``VDDPLL`` feed). A package with a coarser bump pitch, or with
 bumps away from the M9 straps, must be analysed again. The drops from the
@@ -439,7 +440,7 @@ Each slice is hardened once and timed alone against port budgets that share
 out the 1,111 ps cycle with the top, and the top is closed with the slice's
 timing model. The page Slice port budgets gives each budget and the slack
 that the flat timing of both levels leaves it. The flat timing, with every
-slice's parasitics, is the check of the sums: on the layouts of run 011 it
+slice's parasitics, is the check of the sums: in run 012-release-1.0 it
 has no negative slack in either mode at either corner.
 
 

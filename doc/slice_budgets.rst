@@ -193,10 +193,10 @@ constraints in each mode at the slow and fast corners. For each budget group
 it reports the worst setup and hold slack of any path through a slice pin of
 the group, over all eight slices. You run it with ``make flat-timing``, and
 the figures are in the ``flat: budget`` lines of each mode and corner's
-report. The four sessions, three at a time with a thread each, took 53
-minutes for the run below.
+report.
 
-The figures below are the flat timing on the layouts of run 011. The first
+The figures below are the flat timing of release run 012-release-1.0, on
+the layouts of run 011, which it repeats figure for figure. The first
 table is mode ``func`` with the 1,111 ps period, and the second the scan
 groups in mode ``shift`` with the 10 ns period. Setup is tightest at the slow
 corner and hold at the fast one.

@@ -17,24 +17,29 @@ integration notes are doc/integration.rst.
 
 ## Status
 
-Both levels pass a whole run of the sign-off command (SIGNOFF PASS, slice
-28 checks and top 31), and every one of the project's own checks passes, in
-run 011-release-bench: `make signoff` on a clean checkout of commit a61f81b,
-which built both levels from synthesis to GDS. The signoff/pending list is
+Release 1.0 is commit 4b84950. Both levels pass a whole run of the sign-off
+command with the release bars (SIGNOFF PASS with `--release`, slice 31
+checks and top 32, the outline goals judged at both), and every one of the
+project's own checks passes, in run 012-release-1.0: `make signoff
+RELEASE=1` on a clean checkout, which built both levels from synthesis to
+GDS, then `make views` and two further DRC draws at each level (the record
+gives the checkout's one move, before the project's checks, to the release
+commit). The signoff/pending list is
 empty. Every figure below names the run that made it; runs/runs.rst holds
 the table of runs.
 
 The RTL is frozen at commit 0624d07 (with the queue manager fix of commit
 1fcf032 before it): the slice at 32 connections, the top and the PLL views.
-The only RTL change since then adds the latency assertions of review finding
-R8 to the top (commits 0e45a45 and 520655a), and synthesis gives the same
-netlist with them. The PLL's behavioural model shows its controls to the
-testbench since commit a61f81b, which changes none of the PLL views that
-synthesis, layout or timing read. A later change of the RTL needs a reason from a report, a
-review or a failing test. At 50% utilization the slice's outline is
-121.1 x 133.7 um, and the top's, with two rows of four slices, 8.5 to 8.9 um
-channels, a spine sized from the buses and a 62 um west column for the PLL,
-is 574.9 x 308.6 um.
+Since then the RTL has gained only simulation checks, which synthesis drops:
+the latency assertions of review finding R8 at the top, and the queue
+manager's assertions of review rows D2 and D4 and of its free count and
+search. Synthesis gives the same netlists with them. A later change of the
+RTL needs a reason from a report, a review or a failing test. The slice's
+outline is frozen at 121.122 x 133.650 um (16,188 um2), the one that 50%
+utilization gave at the freeze, and the top's, with two rows of four slices,
+8.5 to 8.9 um channels, a spine sized from the buses and a 62 um west column
+for the PLL, is 574.938 x 308.610 um (177,432 um2). The locked limits hold
+both as goals.
 
 Known weaknesses are listed in doc/design_review.rst. The surviving mutants
 of both levels' draws are named there with the tests that aim at them.
@@ -48,8 +53,9 @@ specification.
 ## Targets and results
 
 Runs: `slice` and `top` are the whole sign-off runs of record
-011-release-bench; `checks` are the project's own checks of `make signoff`
-in the same record.
+012-release-1.0; `checks` are the project's own checks of `make signoff`
+in the same record, and `views` and `draws` its `make views` and `make
+drc-draws`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -64,18 +70,52 @@ in the same record.
 | insertion delay, PLL output to every flop and SRAM | at most 595 ps | 533.5 ps at the latest of 48,387 clock pins (flat timing, slow, late) | checks |
 | forwarded link clocks' phase | reported | +62.0 to +73.7 ps after the mean register arrival (slow), +37.5 to +45.3 ps (fast) | checks |
 | SLVT share | at most 32% of cells | 10.0% of a slice, 4.2% of the top, 9.4% overall | checks |
-| static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.34%; top 1.84% (VDD) and 1.75% (VSS) | slice, top |
+| static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.32% (VDD) and 0.34% (VSS); top 1.84% (VDD) and 1.75% (VSS) | slice, top |
 | static IR drop, VDDPLL | 2% | 0.89% (sign-off); 0.51% (3.2 mV at 3 mA, the project's analysis) | top, checks |
 | PLL keep-out | no cell, no signal wire below M6 but its pins, no core strap over PLL and halo | 0, 0, 0 | checks |
 | free M6 tracks over a slice for the top | at least a third | 34.9% | checks |
-| slice size | about 24,000 cells planned (at most 72,000 synthesized) | 22,206 synthesized at 32 connections | slice |
-| DRC | no class of error beyond a stock block's | 0 (slice 37 of 182 windows, top 360 of 1,798) | slice, top |
+| slice size | about 24,000 cells planned at 16 connections (at most 72,000 synthesized) | 22,206 synthesized at 32 connections | slice |
+| core size | about 210,000 placed cells planned (8 x 24,000 + 16,000) | 246,945 placed: 27,734 in each slice and 25,073 at the top (taps, fill, 48 SRAMs and the PLL apart); 187,902 synthesized | checks (scripts/count_cells.py on the release layouts) |
+| outline | slice at most 16,200 um2, top at most 177,500 um2 (goals) | 16,188 and 177,432 um2 | slice, top |
+| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798); two more draws at each level: 0, at least 81 of 182 and 721 of 1,798 windows covered by the three | slice, top, draws |
 | coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1% | slice, top |
 | mutants caught | 85% of all, 70% in control logic | slice 26 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | slice, top |
-| bench time | twelve runs under 40 s together | 38.2 s at the slice level, 32.0 s at the top | slice, top |
+| planted faults | each caught | slice 4 of 4, top 6 of 6 (queue manager assertions, R8 latency) | slice, top |
+| bench time | twelve runs under 40 s together | 37.4 s at the slice level, 37.4 s at the top (machine loaded by the run) | slice, top |
 | flat timing across both levels | no negative slack | func: setup +18.5 ps (slow), hold +6.2 ps (fast); shift: setup +765.3 ps, hold +7.3 ps (fast) | checks |
 | scan shift through every chain | 18 chains intact with lock toggling | passed on the routed layouts, 48,301 scan flops | checks |
 | four-state reset | no control output unknown after reset | passed, 913 samples | checks |
+| hand-off views | built and read back at both levels | GDS, LEF, Liberty at three corners, netlists, SPEF at three corners and SDC per mode at each level, all read back; top link ports +273.5 ps in and +228.2 ps out against 445 ps (slow model) | views |
+
+## Release 1.0
+
+Commit 4b84950 is released as one hard block, `noosa_top`, with the views
+that `make views` builds from its routed databases (integration notes,
+doc/integration.rst). Run 012-release-1.0 records the release:
+
+| item | verdict |
+|---|---|
+| sign-off, slice, `--release` | SIGNOFF PASS, 31 checks |
+| sign-off, top, `--release` | SIGNOFF PASS, 32 checks |
+| project checks (`make signoff`) | every level and check passed, 131 minutes |
+| hand-off views (`make views`) | every view of both levels built and read back (181 s); each read-back failed on its planted fault |
+| further DRC draws (`make drc-draws`) | 0 markers beyond a stock block's in two more draws at each level; the three draws cover at least 81 of the slice's 182 windows and 721 of the top's 1,798 |
+| pending items | none |
+
+What is signed off: both levels from RTL to GDS against the locked limits,
+timing at three corners in both modes, static IR drop, DRC on the drawn
+windows, LVS by tracing, function by the testbench at RTL and gate level,
+coverage, mutants and the planted faults.
+
+What was not checked: DRC outside the drawn windows (at least 44.5% of the
+slice and 40.1% of the top were drawn); the memories and the PLL, which have no layout in the kit, beyond their LEF
+pins; devices in LVS, since the kit has no LVS deck; any path or supply
+figure through a memory or the PLL beyond their single-corner or generated
+views, which makes those figures estimates; the queue manager's early open
+response, which no bench run reaches (review row D1); the read-back of the
+typical and fast timing models, the SDC views and the netlists with supply
+pins. The top's timing models are made in shift mode, since in func the
+core clock starts inside the block.
 
 ## Using the repository
 
