@@ -6,7 +6,6 @@ design = "designs/slice_eco1.json"
 synth = "build/eco1/synth.v"
 def = "build/eco1/slice/7_route.def"
 gds = "build/eco1/slice/noosa_slice.gds"
-odb = "build/eco1/slice/7_route.odb"
 
 [[mode]]
 name = "func"
@@ -94,13 +93,36 @@ mode = "func"
 
 # ECO start: the rebuilt release 1.0 slice
 [frozen]
-start = "build/slice/7_route.odb"
+start = "build/slice/7_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "ECO 1 replaces the next-state logic of bad_count and unknown_count"
+except = [
+    "_29370_", "_29371_", "_29372_", "_29373_", "_29375_", "_29376_", "_29377_", "_29379_",
+    "_29380_", "_29381_", "_29383_", "_29384_", "_29385_", "_29387_", "_29388_", "_29389_",
+    "_29391_", "_29392_", "_29394_", "_29395_", "_29396_", "_29398_", "_29399_", "_29400_",
+    "_29401_", "_29402_", "_29403_", "_29405_", "_29406_", "_29408_", "_29409_", "_29410_",
+    "_29412_", "_29413_", "_29414_", "_29416_", "_29417_", "_29418_", "_29419_", "_29421_",
+    "_29422_", "_29423_", "_29424_", "_29425_", "_29427_", "_29428_", "_29429_", "_29430_",
+    "_29431_", "_29434_", "_29435_", "_29436_", "_29437_", "_29439_", "_29440_", "_29441_",
+    "_29443_", "_29444_", "_29445_", "_29447_", "_29448_", "_29449_", "_29451_", "_29452_",
+    "_29453_", "_29455_", "_29456_", "_29458_", "_29459_", "_29460_", "_29462_", "_29463_",
+    "_29464_", "_29465_", "_29466_", "_29467_", "_29468_", "_29469_", "_29470_", "_29471_",
+    "_29473_", "_29474_", "_29475_", "_29476_", "_29477_", "_29478_", "_29480_", "_29481_",
+    "_29482_", "_29483_", "_29485_", "_29486_", "_29487_", "_29488_", "_29490_", "_29491_",
+    "_29492_", "_29493_", "_29494_", "_29495_", "_29497_", "_29498_",
+]
+reason = "ECO 1 replaces the next-state logic of bad_count and unknown_count: the listed cells are the released gates of that logic that the patched logic no longer uses, removed by the ECO stage (its report, eco_report.txt)"
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+# At most the 147 cells of the changed registers' fan-in cones in the patched synthesis
+[[goal]]
+figure = "cells_added"
+max = 147
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 # The counter of release 1.0 under the ECO bench
