@@ -5,16 +5,18 @@ SIGNOFF_THREADS ?= $(THREADS)
 # RELEASE=1 applies the release bars at both levels: nothing may be open
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
-# Each level is built to GDS, then judged by the sign-off command; the project's own checks
-# follow. Every step runs even when an earlier one fails, and the summary names the failures.
+# Each level of release 1.0 and of ECO 1 is built to GDS, then judged by the sign-off command;
+# the project's own checks of the release 1.1 layouts follow. Every step runs even when an
+# earlier one fails, and the summary names the failures.
 SIGNOFF_STEPS := \
   signoff-slice \
   signoff-top \
-  xcheck \
-  scan-shift \
+  signoff-slice-eco1 \
+  signoff-top-eco1 \
+  xcheck-eco1 \
+  scan-shift-eco1 \
   check-slice \
-  project-checks \
-  keepout-report
+  project-checks-eco1
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
@@ -31,6 +33,31 @@ signoff-slice: $(BUILD)/slice/noosa_slice.gds pll-views
 
 signoff-top: $(BUILD)/top/6_final.gds views-slice pll-views
 	signoff run signoff/top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top
+
+# ECO 1 starts from the rebuilt release databases of each level
+.PHONY: signoff-slice-eco1 signoff-top-eco1 xcheck-eco1 scan-shift-eco1 project-checks-eco1
+signoff-slice-eco1: eco1-slice eco1-synth pll-views
+	signoff run signoff/slice_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/slice_eco1
+
+signoff-top-eco1: eco1-top eco1-views $(BUILD)/top/6_final.gds pll-views
+	signoff run signoff/top_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_eco1
+
+# The project's checks of release 1.1: the ECO slice in the released top, each in its own folder
+ECO1_CHECK_VARS := \
+  CHECK_SLICE_DEF=$(BUILD)/eco1/slice/7_route.def CHECK_SLICE_DB=$(BUILD)/eco1/slice/7_route.odb \
+  CHECK_SLICE_SPEF=$(BUILD)/eco1/slice/7_route.spef CHECK_SLICE_LEF=$(BUILD)/eco1/slice/noosa_slice.lef \
+  CHECK_TOP_SLICE_LEF=$(BUILD)/eco1/slice/noosa_slice.lef PROJECT_CHECKS=$(BUILD)/checks_eco1 \
+  SCAN_SLICE_LAYOUT=$(BUILD)/eco1/slice/7_route.odb SCAN_DIR=$(BUILD)/scan_eco1 \
+  XCHECK_RTL="$(patsubst rtl/%,$(BUILD)/eco1/src/rtl/%,$(sort $(wildcard rtl/*.sv)))" XCHECK_DIR=$(BUILD)/xcheck_eco1
+
+xcheck-eco1: eco1-src
+	$(MAKE) --no-print-directory xcheck $(ECO1_CHECK_VARS)
+
+scan-shift-eco1: eco1-slice
+	$(MAKE) --no-print-directory scan-shift $(ECO1_CHECK_VARS)
+
+project-checks-eco1: eco1-slice eco1-views
+	$(MAKE) --no-print-directory project-checks $(ECO1_CHECK_VARS)
 
 # Further draws of DRC windows at each level, each in its own folder
 DRC_SEEDS ?= 2 3

@@ -8,7 +8,7 @@ slice = "build/eco1/slice"
 
 [files]
 synth = "build/top/synth/noosa_top.v"
-def = "build/top/6_final.def"
+def = "build/eco1/top/6_final.def"
 gds = "build/eco1/top/6_final.gds"
 
 [[mode]]
