@@ -18,13 +18,15 @@ SLICE_VIEW_FILES := $(addprefix $(VIEWS_SLICE)/noosa_slice,.gds .lef .v _pg.v \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 TOP_VIEW_FILES := $(subst slice,top,$(SLICE_VIEW_FILES))
 VIEW_CHECK_FILES := $(foreach level,slice top,$(VIEWS_CHECKS)/$(level)_model.txt $(VIEWS_CHECKS)/$(level)_gds.txt \
-  $(foreach corner,$(SPEF_CORNERS),$(VIEWS_CHECKS)/$(level)_parasitics_$(corner).txt))
+  $(foreach corner,tt ff,$(VIEWS_CHECKS)/$(level)_model_$(corner).txt) \
+  $(foreach corner,$(SPEF_CORNERS),$(VIEWS_CHECKS)/$(level)_parasitics_$(corner).txt) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECKS)/$(level)_sdc_$(mode).txt) $(VIEWS_CHECKS)/$(level)_supplies.txt)
 
 .PHONY: views views-build views-check views-times views-check-fault
 views: views-build views-check views-times
 views-build: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 views-check: $(VIEW_CHECK_FILES)
-	@grep -h '^check:' $^ | grep -E 'slack|instances|abstract|drivers|PASS|FAIL' | tee $(VIEWS_CHECKS)/summary.txt
+	@grep -h '^check:' $^ | grep -E 'slack|instances|abstract|drivers|linked|slow model|clocks|accepted|delay|PASS|FAIL' | tee $(VIEWS_CHECKS)/summary.txt
 
 $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_CHECK_FILES): private THREADS = $(VIEWS_THREADS)
 
@@ -214,18 +216,92 @@ SPEF_LIB_slow := ss
 SPEF_LIB_typical := tt
 SPEF_LIB_fast := ff
 
+# Read-back of the typical and fast models: the same ports timed at their corner, and pins and
+# arcs compared with the slow model's
+$(VIEWS_CHECKS)/slice_model_%.txt: $(VIEWS_SLICE)/noosa_slice.lef $(VIEWS_SLICE)/noosa_slice_%.lib \
+  $(VIEWS_SLICE)/noosa_slice_ss.lib flow/views/check_model.tcl flow/views/slice_wrapper.v
+	$(call step_start,check_slice_model_$*)
+	$(call check_model,slice,noosa_slice,$<,$(VIEWS_SLICE)/noosa_slice_$*.lib,$(VIEWS_SLICE)/noosa_slice_$*_origin.txt,$@,\
+	  $(CHECK_PORTS_slice) CHECK_CORNER=$* CHECK_REFERENCE=$(VIEWS_SLICE)/noosa_slice_ss.lib)
+	$(call step_end,check_slice_model_$*)
+
+$(VIEWS_CHECKS)/top_model_%.txt: $(VIEWS_TOP)/noosa_top.lef $(VIEWS_TOP)/noosa_top_%.lib \
+  $(VIEWS_TOP)/noosa_top_ss.lib flow/views/check_model.tcl flow/views/top_wrapper.v
+	$(call step_start,check_top_model_$*)
+	$(call check_model,top,noosa_top,$<,$(VIEWS_TOP)/noosa_top_$*.lib,$(VIEWS_TOP)/noosa_top_$*_origin.txt,$@,\
+	  $(CHECK_PORTS_top) CHECK_CORNER=$* CHECK_REFERENCE=$(VIEWS_TOP)/noosa_top_ss.lib)
+	$(call step_end,check_top_model_$*)
+
+# Read-back of the constraints of each mode on the timing netlist
+# Every warning of the read fails, but those that name an accepted object. The PLL's views
+# give LOCK no timing arc, so the timer warns at both exceptions from u_pll/LOCK (Timing
+# exceptions in the specification). The ports left without a delay are the forwarded clocks
+# and the asynchronous inputs, which the constraints bound with set_max_delay.
+CHECK_SDC_slice := CHECK_ACCEPTED="" CHECK_FREE_PORTS="port_en link_clk"
+CHECK_SDC_top := CHECK_ACCEPTED="u_pll/LOCK" CHECK_FREE_PORTS="rst_n $(foreach link,0 1 2 3 4 5 6 7,link$(link)_clk)"
+
+# check_sdc: block, netlist, constraints, report, libraries, level settings
+define check_sdc
+	$(call layout,flow/views/check_sdc.tcl,$(basename $(4)).log,CHECK_BLOCK=$(1) CHECK_NETLIST=$(2) CHECK_SDC=$(3) \
+	  CHECK_OUT=$(4) CHECK_LIBS="$(5)" $(6))
+	@cat $(4)
+endef
+
+$(VIEWS_CHECKS)/slice_sdc_%.txt: $(VIEWS_SLICE)/noosa_slice.v $(VIEWS_SLICE)/noosa_slice_%.sdc flow/views/check_sdc.tcl
+	$(call step_start,check_slice_sdc_$*)
+	$(call check_sdc,noosa_slice,$<,$(VIEWS_SLICE)/noosa_slice_$*.sdc,$@,$(SLICE_VIEW_LIBS_ss),$(CHECK_SDC_slice))
+	$(call step_end,check_slice_sdc_$*)
+
+$(VIEWS_CHECKS)/top_sdc_%.txt: $(VIEWS_TOP)/noosa_top.v $(VIEWS_TOP)/noosa_top_%.sdc flow/views/check_sdc.tcl
+	$(call step_start,check_top_sdc_$*)
+	$(call check_sdc,noosa_top,$<,$(VIEWS_TOP)/noosa_top_$*.sdc,$@,$(TOP_VIEW_LIBS_ss),$(CHECK_SDC_top))
+	$(call step_end,check_top_sdc_$*)
+
+# Read-back of the netlists with supply pins: every supply pin of every cell on its own supply
+CHECK_CELL_LEFS := $(CHECK_TECH_LEF) $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SUPPLIES_slice := CHECK_SUPPLIES="VDD VSS" \
+  CHECK_LEFS="$(CHECK_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef"
+CHECK_SUPPLIES_top := CHECK_SUPPLIES="VDD VSS VDDPLL" \
+  CHECK_LEFS="$(CHECK_CELL_LEFS) $(VIEWS_SLICE)/noosa_slice.lef $(TOP_PLL_VIEWS)/noosa_pll.lef"
+
+# check_supplies: level, netlist, report
+define check_supplies
+	$(call layout,flow/views/check_supplies.tcl,$(basename $(3)).log,CHECK_BLOCK=noosa_$(1) CHECK_NETLIST=$(2) \
+	  CHECK_OUT=$(3) $(CHECK_SUPPLIES_$(1)))
+	@cat $(3)
+endef
+
+$(VIEWS_CHECKS)/slice_supplies.txt: $(VIEWS_SLICE)/noosa_slice_pg.v flow/views/check_supplies.tcl
+	$(call step_start,check_slice_supplies)
+	$(call check_supplies,slice,$<,$@)
+	$(call step_end,check_slice_supplies)
+
+$(VIEWS_CHECKS)/top_supplies.txt: $(VIEWS_TOP)/noosa_top_pg.v $(VIEWS_SLICE)/noosa_slice.lef flow/views/check_supplies.tcl
+	$(call step_start,check_top_supplies)
+	$(call check_supplies,top,$<,$@)
+	$(call step_end,check_top_supplies)
+
 # Planted faults: each read-back must fail on its bad copy
 # An abstract without the pin link0_rx_valid, a slice model cut off halfway, a top layout
-# with seven empty slices, and slice parasitics without the net _00001_.
+# with seven empty slices, slice parasitics without the net _00001_, a fast slice model
+# without the setup arc of partner_up, slice constraints on a port rx_valid_n that the slice
+# does not have, and a top netlist with the PLL's VDDPLL pin on VDD.
 VIEWS_FAULTS := $(VIEWS)/faults
 
-.PHONY: views-fault-model views-fault-gds views-fault-parasitics
+.PHONY: views-fault-model views-fault-gds views-fault-parasitics views-fault-corner views-fault-sdc views-fault-supplies
 views-fault-model:
 	$(call check_model,$(FAULT_LEVEL),noosa_$(FAULT_LEVEL),$(FAULT_LEF),$(FAULT_LIB),$(FAULT_ORIGIN),$(FAULT_OUT),$(CHECK_PORTS_$(FAULT_LEVEL)))
 views-fault-gds:
 	klayout -zz -r flow/views/check_gds.py -rd gds_file=$(FAULT_GDS) -rd top=noosa_top -rd slices=8 -rd out=$(FAULT_OUT)
 views-fault-parasitics:
 	$(call check_parasitics,noosa_slice,slow,$(VIEWS_SLICE)/noosa_slice.v,$(FAULT_SPEF),$(FAULT_OUT),$(SLICE_VIEW_LIBS_ss))
+views-fault-corner:
+	$(call check_model,slice,noosa_slice,$(VIEWS_SLICE)/noosa_slice.lef,$(FAULT_LIB),$(VIEWS_SLICE)/noosa_slice_ff_origin.txt,$(FAULT_OUT),\
+	  $(CHECK_PORTS_slice) CHECK_CORNER=ff CHECK_REFERENCE=$(VIEWS_SLICE)/noosa_slice_ss.lib)
+views-fault-sdc:
+	$(call check_sdc,noosa_slice,$(VIEWS_SLICE)/noosa_slice.v,$(FAULT_SDC),$(FAULT_OUT),$(SLICE_VIEW_LIBS_ss),$(CHECK_SDC_slice))
+views-fault-supplies:
+	$(call check_supplies,top,$(FAULT_NETLIST),$(FAULT_OUT))
 
 views-check-fault: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 	@mkdir -p $(VIEWS_FAULTS)
@@ -236,6 +312,12 @@ views-check-fault: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 	klayout -zz -r tests/cases/views_seven_slices.py -rd gds_file=$(VIEWS_FAULTS)/noosa_top_seven.gds
 	awk '/^\*D_NET \*1 / {skip = 1} !skip; /^\*END/ {skip = 0}' $(VIEWS_SLICE)/noosa_slice_slow.spef \
 	  > $(VIEWS_FAULTS)/noosa_slice_slow_no_net.spef
+	python3 tests/cases/views_drop_arc.py $(VIEWS_SLICE)/noosa_slice_ff.lib $(VIEWS_FAULTS)/noosa_slice_ff_no_arc.lib \
+	  partner_up setup_rising
+	sed 's/get_ports {rx_valid}/get_ports {rx_valid_n}/' $(VIEWS_SLICE)/noosa_slice_func.sdc > $(VIEWS_FAULTS)/noosa_slice_func_bad_port.sdc
+	grep -q 'rx_valid_n' $(VIEWS_FAULTS)/noosa_slice_func_bad_port.sdc
+	sed 's/\.VDDPLL(VDDPLL)/.VDDPLL(VDD)/' $(VIEWS_TOP)/noosa_top_pg.v > $(VIEWS_FAULTS)/noosa_top_pg_pll_on_vdd.v
+	grep -q '\.VDDPLL(VDD)' $(VIEWS_FAULTS)/noosa_top_pg_pll_on_vdd.v
 	$(call expect_failure,$(MAKE) --no-print-directory views-fault-model FAULT_LEVEL=top \
 	  FAULT_LEF=$(VIEWS_FAULTS)/noosa_top_no_pin.lef FAULT_LIB=$(VIEWS_TOP)/noosa_top_ss.lib \
 	  FAULT_ORIGIN=$(VIEWS_TOP)/noosa_top_ss_origin.txt FAULT_OUT=$(VIEWS_FAULTS)/top_model.txt,\
@@ -249,3 +331,12 @@ views-check-fault: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 	$(call expect_failure,$(MAKE) --no-print-directory views-fault-parasitics \
 	  FAULT_SPEF=$(VIEWS_FAULTS)/noosa_slice_slow_no_net.spef FAULT_OUT=$(VIEWS_FAULTS)/slice_parasitics.txt,\
 	  $(VIEWS_FAULTS)/slice_parasitics.make.log,^check: FAIL slow)
+	$(call expect_failure,$(MAKE) --no-print-directory views-fault-corner \
+	  FAULT_LIB=$(VIEWS_FAULTS)/noosa_slice_ff_no_arc.lib FAULT_OUT=$(VIEWS_FAULTS)/slice_model_ff.txt,\
+	  $(VIEWS_FAULTS)/slice_model_ff.make.log,^check: FAIL arcs differ .*partner_up setup)
+	$(call expect_failure,$(MAKE) --no-print-directory views-fault-sdc \
+	  FAULT_SDC=$(VIEWS_FAULTS)/noosa_slice_func_bad_port.sdc FAULT_OUT=$(VIEWS_FAULTS)/slice_sdc_func.txt,\
+	  $(VIEWS_FAULTS)/slice_sdc_func.make.log,^check: FAIL .*rx_valid_n)
+	$(call expect_failure,$(MAKE) --no-print-directory views-fault-supplies \
+	  FAULT_NETLIST=$(VIEWS_FAULTS)/noosa_top_pg_pll_on_vdd.v FAULT_OUT=$(VIEWS_FAULTS)/top_supplies.txt,\
+	  $(VIEWS_FAULTS)/top_supplies.make.log,^check: FAIL for example u_pll/VDDPLL on VDD)

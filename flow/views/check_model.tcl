@@ -1,4 +1,4 @@
-# Read-back of a level's abstract and slow timing model
+# Read-back of a level's abstract and timing model
 
 set block $::env(CHECK_BLOCK)
 set clock_port $::env(CHECK_CLOCK)
@@ -84,6 +84,62 @@ foreach {label through} [list input [get_ports $input_port] output [get_ports $o
 }
 report_checks -through [get_ports $input_port] -format full_clock_expanded > [file rootname $::env(CHECK_OUT)].rpt
 report_checks -through [get_ports $output_port] -format full_clock_expanded >> [file rootname $::env(CHECK_OUT)].rpt
+
+# Check that the wrapper linked the corner's own model
+if {[info exists ::env(CHECK_REFERENCE)]} {
+    set model [get_lib_cells -of_objects [get_cells u_block]]
+    set library [lindex [split [get_full_name $model] /] 0]
+    say "check: u_block linked to library $library"
+    if {$library ne "${block}_$::env(CHECK_CORNER)"} {
+        say "check: FAIL expected the library ${block}_$::env(CHECK_CORNER)"
+        set failed 1
+    }
+
+    # Read the slow model after the timing, since a cell read twice takes the later delays
+    read_liberty $::env(CHECK_REFERENCE)
+    set reference [lsearch -all -inline -not -exact [get_lib_cells */$block] $model]
+    if {[llength $reference] != 1} {
+        error "check: $::env(CHECK_REFERENCE) gave [llength $reference] other cells $block"
+    }
+
+    # Compare pins and arcs with the slow model, counting repeated arcs
+    proc pin_counts {cell} {
+        set counts {}
+        foreach pin [get_lib_pins -of_objects $cell] {
+            dict incr counts [list [get_name $pin] [get_property $pin direction]]
+        }
+        return $counts
+    }
+    proc arc_counts {cell} {
+        set counts {}
+        foreach arc_set [get_timing_edges -of_objects $cell] {
+            set edges [lsort [lmap arc [$arc_set timing_arcs] {
+                string cat [$arc from_edge_name] / [$arc to_edge_name]
+            }]]
+            dict incr counts [list [get_name [$arc_set from]] [get_name [$arc_set to]] [$arc_set role] $edges]
+        }
+        return $counts
+    }
+    foreach {label command} {pins pin_counts arcs arc_counts} {
+        set own [$command $model]
+        set slow [$command $reference]
+        set differ {}
+        foreach key [lsort -unique [concat [dict keys $own] [dict keys $slow]]] {
+            set own_count [expr {[dict exists $own $key] ? [dict get $own $key] : 0}]
+            set slow_count [expr {[dict exists $slow $key] ? [dict get $slow $key] : 0}]
+            if {$own_count != $slow_count} {
+                lappend differ "$key ($own_count against $slow_count)"
+            }
+        }
+        set own_total [tcl::mathop::+ 0 {*}[dict values $own]]
+        set slow_total [tcl::mathop::+ 0 {*}[dict values $slow]]
+        say "check: $label $own_total in the model and $slow_total in the slow model, [llength $differ] differ"
+        if {!$own_total || [llength $differ]} {
+            say "check: FAIL $label differ from the slow model: [join [lrange $differ 0 2] {; }]"
+            set failed 1
+        }
+    }
+}
 close $report
 if {$failed} {
     error "check: $block model read-back failed"
