@@ -1,6 +1,16 @@
 # Hand-off views of both levels and their read-back
 
-VIEWS := $(BUILD)/views
+# Release builds
+# The views are made from the slice build and the top's merged layout named here, and written
+# beside that slice build. Release 1.1 takes the 1.0 top database with the ECO 1 slice:
+#   make views VIEW_SLICE_BUILD=build/eco1/slice VIEW_TOP_GDS=build/eco1/top/6_final.gds
+# which writes build/eco1/views.
+VIEW_SLICE_BUILD ?= $(SLICE_BUILD)
+VIEW_TOP_GDS ?= $(TOP_BUILD)/6_final.gds
+VIEWS := $(patsubst %/slice,%/views,$(patsubst %/,%,$(VIEW_SLICE_BUILD)))
+ifeq ($(VIEWS),$(patsubst %/,%,$(VIEW_SLICE_BUILD)))
+$(error views: VIEW_SLICE_BUILD must be a folder named slice, not $(VIEW_SLICE_BUILD))
+endif
 VIEWS_SLICE := $(VIEWS)/slice
 VIEWS_TOP := $(VIEWS)/top
 VIEWS_WORK := $(VIEWS)/work
@@ -10,9 +20,9 @@ VIEW_CORNERS := ss tt ff
 SPEF_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_SCRIPTS := $(addprefix flow/views/,top_lef.tcl liberty.tcl netlist.tcl spef.tcl sdc.tcl) mk/views.mk
-TOP_VIEW_LIBS_ss := $(SLICE_VIEW_LIBS_ss) $(TOP_SLICE_VIEWS)/noosa_slice_ss.lib $(TOP_PLL_VIEWS)/noosa_pll_ss.lib
-TOP_VIEW_LIBS_tt := $(SLICE_VIEW_LIBS_tt) $(TOP_SLICE_VIEWS)/noosa_slice_tt.lib $(TOP_PLL_VIEWS)/noosa_pll_tt.lib
-TOP_VIEW_LIBS_ff := $(SLICE_VIEW_LIBS_ff) $(TOP_SLICE_VIEWS)/noosa_slice_ff.lib $(TOP_PLL_VIEWS)/noosa_pll_ff.lib
+TOP_VIEW_LIBS_ss := $(SLICE_VIEW_LIBS_ss) $(VIEW_SLICE_BUILD)/noosa_slice_ss.lib $(TOP_PLL_VIEWS)/noosa_pll_ss.lib
+TOP_VIEW_LIBS_tt := $(SLICE_VIEW_LIBS_tt) $(VIEW_SLICE_BUILD)/noosa_slice_tt.lib $(TOP_PLL_VIEWS)/noosa_pll_tt.lib
+TOP_VIEW_LIBS_ff := $(SLICE_VIEW_LIBS_ff) $(VIEW_SLICE_BUILD)/noosa_slice_ff.lib $(TOP_PLL_VIEWS)/noosa_pll_ff.lib
 SLICE_VIEW_FILES := $(addprefix $(VIEWS_SLICE)/noosa_slice,.gds .lef .v _pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
@@ -46,16 +56,16 @@ views-times:
 
 # The routed databases are read by content only: as prerequisites they would start the flows.
 $(VIEWS)/keys/slice: FORCE
-	@test -f $(SLICE_BUILD)/7_route.odb -a -f $(SLICE_BUILD)/7_route.spef -a -f $(SLICE_BUILD)/noosa_slice.gds \
-	  -a -f $(SLICE_BUILD)/noosa_slice.lef \
-	  || { echo "views: no routed slice with its GDS and abstract in $(SLICE_BUILD); run make gds-slice views-slice"; exit 1; }
-	$(call content_key,$(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef $(SLICE_BUILD)/noosa_slice.gds \
-	  $(SLICE_BUILD)/noosa_slice.lef $(SLICE_SDC) $(VIEW_SCRIPTS),$(SLICE_VIEW_LIBS_ss))
+	@test -f $(VIEW_SLICE_BUILD)/7_route.odb -a -f $(VIEW_SLICE_BUILD)/7_route.spef -a -f $(VIEW_SLICE_BUILD)/noosa_slice.gds \
+	  -a -f $(VIEW_SLICE_BUILD)/noosa_slice.lef \
+	  || { echo "views: no routed slice with its GDS and abstract in $(VIEW_SLICE_BUILD); run make gds-slice views-slice"; exit 1; }
+	$(call content_key,$(VIEW_SLICE_BUILD)/7_route.odb $(VIEW_SLICE_BUILD)/7_route.spef $(VIEW_SLICE_BUILD)/noosa_slice.gds \
+	  $(VIEW_SLICE_BUILD)/noosa_slice.lef $(SLICE_SDC) $(VIEW_SCRIPTS),$(SLICE_VIEW_LIBS_ss))
 $(VIEWS)/keys/top: FORCE
-	@test -f $(TOP_BUILD)/6_final.odb -a -f $(TOP_BUILD)/6_final.spef -a -f $(TOP_BUILD)/6_final.gds \
-	  || { echo "views: no final top with its GDS in $(TOP_BUILD); run make gds-top"; exit 1; }
-	$(call content_key,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.gds $(TOP_SDC) \
-	  $(foreach corner,$(VIEW_CORNERS),$(TOP_SLICE_VIEWS)/noosa_slice_$(corner).lib $(TOP_PLL_VIEWS)/noosa_pll_$(corner).lib) \
+	@test -f $(TOP_BUILD)/6_final.odb -a -f $(TOP_BUILD)/6_final.spef -a -f $(VIEW_TOP_GDS) \
+	  || { echo "views: no final top in $(TOP_BUILD) or no merged layout $(VIEW_TOP_GDS); run make gds-top"; exit 1; }
+	$(call content_key,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(VIEW_TOP_GDS) $(TOP_SDC) \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEW_SLICE_BUILD)/noosa_slice_$(corner).lib $(TOP_PLL_VIEWS)/noosa_pll_$(corner).lib) \
 	  $(VIEW_SCRIPTS),$(SLICE_VIEW_LIBS_ss))
 
 # Layouts
@@ -64,20 +74,20 @@ $(VIEWS)/keys/top: FORCE
 $(VIEWS_SLICE)/noosa_slice.gds: $(VIEWS)/keys/slice
 	$(call step_start,slice_gds)
 	@mkdir -p $(@D)
-	cp $(SLICE_BUILD)/noosa_slice.gds $@
+	cp $(VIEW_SLICE_BUILD)/noosa_slice.gds $@
 	$(call step_end,slice_gds)
 
 $(VIEWS_TOP)/noosa_top.gds: $(VIEWS)/keys/top
 	$(call step_start,top_gds)
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/6_final.gds $@
+	cp $(VIEW_TOP_GDS) $@
 	$(call step_end,top_gds)
 
 # Abstracts: the slice's own, made for the top, and the top's from its final database
 $(VIEWS_SLICE)/noosa_slice.lef: $(VIEWS)/keys/slice
 	$(call step_start,slice_lef)
 	@mkdir -p $(@D)
-	cp $(SLICE_BUILD)/noosa_slice.lef $@
+	cp $(VIEW_SLICE_BUILD)/noosa_slice.lef $@
 	$(call step_end,slice_lef)
 
 $(VIEWS_TOP)/noosa_top.lef: $(VIEWS)/keys/top
@@ -94,7 +104,7 @@ $(VIEWS_TOP)/noosa_top.lef: $(VIEWS)/keys/top
 $(VIEWS_SLICE)/noosa_slice_%.lib: $(VIEWS)/keys/slice
 	$(call step_start,slice_lib_$*)
 	$(call layout,flow/views/liberty.tcl,$(VIEWS_WORK)/slice_lib_$*.log,VIEW_BLOCK=noosa_slice VIEW_CORNER=$* \
-	  VIEW_LIBS="$(SLICE_VIEW_LIBS_$*)" VIEW_DB=$(SLICE_BUILD)/7_route.odb VIEW_SPEF=$(SLICE_BUILD)/7_route.spef \
+	  VIEW_LIBS="$(SLICE_VIEW_LIBS_$*)" VIEW_DB=$(VIEW_SLICE_BUILD)/7_route.odb VIEW_SPEF=$(VIEW_SLICE_BUILD)/7_route.spef \
 	  VIEW_SDC=$(SLICE_SDC) VIEW_MODE=flow VIEW_CLOCK=core_clk VIEW_LIB=$@ \
 	  VIEW_ARRIVAL=$(VIEWS_SLICE)/noosa_slice_$*_origin.txt VIEW_WORK=$(VIEWS_WORK))
 	@grep '^views:' $(VIEWS_WORK)/slice_lib_$*.log
@@ -112,7 +122,7 @@ $(VIEWS_TOP)/noosa_top_%.lib: $(VIEWS)/keys/top
 # Netlists: for timing without the physical cells, and for LVS with every cell and the supplies
 $(VIEWS_SLICE)/noosa_slice.v $(VIEWS_SLICE)/noosa_slice_pg.v &: $(VIEWS)/keys/slice
 	$(call step_start,slice_netlist)
-	$(call layout,flow/views/netlist.tcl,$(VIEWS_WORK)/slice_netlist.log,VIEW_DB=$(SLICE_BUILD)/7_route.odb \
+	$(call layout,flow/views/netlist.tcl,$(VIEWS_WORK)/slice_netlist.log,VIEW_DB=$(VIEW_SLICE_BUILD)/7_route.odb \
 	  VIEW_NETLIST=$(VIEWS_SLICE)/noosa_slice.v VIEW_NETLIST_PG=$(VIEWS_SLICE)/noosa_slice_pg.v)
 	@grep '^views:' $(VIEWS_WORK)/slice_netlist.log
 	$(call step_end,slice_netlist)
@@ -128,7 +138,7 @@ $(VIEWS_TOP)/noosa_top.v $(VIEWS_TOP)/noosa_top_pg.v &: $(VIEWS)/keys/top
 $(foreach corner,$(SPEF_CORNERS),$(VIEWS_SLICE)/noosa_slice_$(corner).spef) &: $(VIEWS)/keys/slice
 	$(call step_start,slice_spef)
 	$(call layout,flow/views/spef.tcl,$(VIEWS_WORK)/slice_spef.log,VIEW_BLOCK=noosa_slice VIEW_DIR=$(VIEWS_SLICE) \
-	  VIEW_DB=$(SLICE_BUILD)/7_route.odb VIEW_LIBS="$(SLICE_VIEW_LIBS_ss)" VIEW_SDC=$(SLICE_SDC) PLATFORM_DIR=$(PLATFORM_DIR))
+	  VIEW_DB=$(VIEW_SLICE_BUILD)/7_route.odb VIEW_LIBS="$(SLICE_VIEW_LIBS_ss)" VIEW_SDC=$(SLICE_SDC) PLATFORM_DIR=$(PLATFORM_DIR))
 	@grep '^views:' $(VIEWS_WORK)/slice_spef.log
 	$(call step_end,slice_spef)
 
@@ -143,7 +153,7 @@ $(foreach corner,$(SPEF_CORNERS),$(VIEWS_TOP)/noosa_top_$(corner).spef) &: $(VIE
 $(VIEWS_SLICE)/noosa_slice_%.sdc: $(VIEWS)/keys/slice
 	$(call step_start,slice_sdc_$*)
 	$(call layout,flow/views/sdc.tcl,$(VIEWS_WORK)/slice_sdc_$*.log,VIEW_MODE=$* VIEW_LIBS="$(SLICE_VIEW_LIBS_ss)" \
-	  VIEW_DB=$(SLICE_BUILD)/7_route.odb VIEW_SPEF=$(SLICE_BUILD)/7_route.spef VIEW_SDC=$(SLICE_SDC) VIEW_OUT=$@)
+	  VIEW_DB=$(VIEW_SLICE_BUILD)/7_route.odb VIEW_SPEF=$(VIEW_SLICE_BUILD)/7_route.spef VIEW_SDC=$(SLICE_SDC) VIEW_OUT=$@)
 	@grep '^views:' $(VIEWS_WORK)/slice_sdc_$*.log
 	$(call step_end,slice_sdc_$*)
 
