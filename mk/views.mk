@@ -23,10 +23,10 @@ VIEW_SCRIPTS := $(addprefix flow/views/,top_lef.tcl liberty.tcl netlist.tcl spef
 TOP_VIEW_LIBS_ss := $(SLICE_VIEW_LIBS_ss) $(VIEW_SLICE_BUILD)/noosa_slice_ss.lib $(TOP_PLL_VIEWS)/noosa_pll_ss.lib
 TOP_VIEW_LIBS_tt := $(SLICE_VIEW_LIBS_tt) $(VIEW_SLICE_BUILD)/noosa_slice_tt.lib $(TOP_PLL_VIEWS)/noosa_pll_tt.lib
 TOP_VIEW_LIBS_ff := $(SLICE_VIEW_LIBS_ff) $(VIEW_SLICE_BUILD)/noosa_slice_ff.lib $(TOP_PLL_VIEWS)/noosa_pll_ff.lib
-SLICE_VIEW_FILES := $(addprefix $(VIEWS_SLICE)/noosa_slice,.gds .lef .v _pg.v \
+SLICE_HANDOFF_FILES := $(addprefix $(VIEWS_SLICE)/noosa_slice,.gds .lef .v _pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
-TOP_VIEW_FILES := $(subst slice,top,$(SLICE_VIEW_FILES))
+TOP_HANDOFF_FILES := $(subst slice,top,$(SLICE_HANDOFF_FILES))
 VIEW_CHECK_FILES := $(foreach level,slice top,$(VIEWS_CHECKS)/$(level)_model.txt $(VIEWS_CHECKS)/$(level)_gds.txt \
   $(foreach corner,tt ff,$(VIEWS_CHECKS)/$(level)_model_$(corner).txt) \
   $(foreach corner,$(SPEF_CORNERS),$(VIEWS_CHECKS)/$(level)_parasitics_$(corner).txt) \
@@ -34,11 +34,11 @@ VIEW_CHECK_FILES := $(foreach level,slice top,$(VIEWS_CHECKS)/$(level)_model.txt
 
 .PHONY: views views-build views-check views-times views-check-fault
 views: views-build views-check views-times
-views-build: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
+views-build: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 views-check: $(VIEW_CHECK_FILES)
 	@grep -h '^check:' $^ | grep -E 'slack|instances|abstract|drivers|linked|slow model|clocks|accepted|delay|PASS|FAIL' | tee $(VIEWS_CHECKS)/summary.txt
 
-$(SLICE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_CHECK_FILES): private THREADS = $(VIEWS_THREADS)
+$(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) $(VIEW_CHECK_FILES): private THREADS = $(VIEWS_THREADS)
 
 # Timed step: each recipe notes its start, and its end with the time taken
 define step_start
@@ -313,7 +313,7 @@ views-fault-sdc:
 views-fault-supplies:
 	$(call check_supplies,top,$(FAULT_NETLIST),$(FAULT_OUT))
 
-views-check-fault: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
+views-check-fault: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 	@mkdir -p $(VIEWS_FAULTS)
 	awk '/^  PIN link0_rx_valid$$/ {skip = 1} !skip; /^  END link0_rx_valid$$/ {skip = 0}' \
 	  $(VIEWS_TOP)/noosa_top.lef > $(VIEWS_FAULTS)/noosa_top_no_pin.lef
