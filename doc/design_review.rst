@@ -572,3 +572,41 @@ reason. The level and the line of RTL name each one.
        either way, and the RTL has no scan path to observe.
      - None in the bench. Test mode is exercised only by the scan shift
        simulation on the layouts, which does not cover this RTL mutant.
+
+
+Release 1.0 review
+==================
+
+The findings of the review of release 1.0 are listed here with the change
+that settles each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V4
+     - ``make views`` wrote the typical and fast timing models, the SDC of
+       each mode and the netlists with supply pins of both levels, and read
+       none of them back. A model with an arc missing, constraints on an
+       object that the netlist does not have, or a cell with a supply pin
+       open or on the wrong supply would have been handed off unseen.
+     - moderate
+     - Each of these views has a read-back of its own in ``make views``.
+       The typical and fast models are linked and timed at their corner and
+       must give the slow model's pins and arcs. Each SDC is read on the
+       timing netlist and fails on any warning of the read, but the two on
+       ``u_pll/LOCK`` that the PLL's views cause, and on any port without a
+       delay beyond the forwarded clocks and the asynchronous inputs. Every
+       supply pin of the supply-pin netlists must be on the block's supply
+       of its own name. The SDC's environment and the cell count of the
+       supply-pin netlist are still not checked (integration notes, Reading
+       the views back).
+     - run 013-views-readback: every read-back passes on the 1.0 views, and
+       ``make views-check-fault`` plants a fast model without one arc,
+       constraints on a missing port and the PLL's ``VDDPLL`` on ``VDD``,
+       each failed by its read-back

@@ -25,7 +25,25 @@ already in ``build/`` (``build/slice/7_route.odb`` and
 flow: route the levels first (``make gds-slice views-slice gds-top``). The
 views are written to ``build/views/slice/`` and ``build/views/top/``. They are
 build outputs and are not committed. In release run 012-release-1.0 a whole
-run took 181 s on four threads.
+run took 181 s on four threads, and with the read-backs added since, its 38
+steps took 170 s in run 013-views-readback.
+
+Two variables select the builds that the views come from.
+``VIEW_SLICE_BUILD`` names the slice build (``build/slice`` by default), whose
+routed database, parasitics, layout, abstract and timing models give the
+slice's views and the slice models that the top's timing views are made
+with. ``VIEW_TOP_GDS`` names the
+top's merged layout (``build/top/6_final.gds`` by default). The top's
+database is always ``build/top/6_final.odb``. The views are written beside
+the slice build, so a slice build other than the default never overwrites
+``build/views``. Release 1.1 keeps the 1.0 top database with the slice of
+ECO 1, and its views are made with::
+
+  make views VIEW_SLICE_BUILD=build/eco1/slice VIEW_TOP_GDS=build/eco1/top/6_final.gds
+
+which writes them to ``build/eco1/views/``. Pass the same variables to ``make
+views-check-fault``. This has been run only on links to the 1.0 build, which
+gave the views of ``build/views`` byte for byte (run 013-views-readback).
 
 .. list-table::
    :header-rows: 1
@@ -124,9 +142,10 @@ Reading the views back
 ----------------------
 
 ``make views`` ends with a read-back of every view, and ``make views-check``
-repeats it. Every read-back fails the make run if its view is wrong.
-``make views-check-fault`` plants one fault in each kind of view and passes
-only if each read-back fails.
+repeats it. Every read-back fails the make run if its view is wrong, and
+also if it cannot read the view or a report that it parses.
+``make views-check-fault`` plants faults in copies of the views and passes
+only if every read-back fails on its fault.
 
 .. list-table::
    :header-rows: 1
@@ -135,12 +154,19 @@ only if each read-back fails.
    * - Read-back
      - What it does
      - Result (slice, top)
-   * - LEF and Liberty
+   * - LEF and slow Liberty
      - Links the block in a wrapper, compares the pins of abstract and
        model, and times one link input and output against the budget
        (485 ps at the slice, 445 ps at the top) at the slow corner
      - ``rx_valid`` +427.1 ps, ``tx_valid`` +425.1 ps; ``link0_rx_valid``
        +273.5 ps, ``link0_tx_valid`` +228.2 ps
+   * - Typical and fast Liberty
+     - Does the same with the corner's model and budget origin, checks
+       that the wrapper linked the corner's own library, then reads the
+       slow model and compares every pin with its direction and every arc
+       with its role and edges
+     - 451 pins and 904 arcs, as the slow model's; 1,329 pins and 2,658
+       arcs, as the slow model's
    * - GDS
      - Counts the top cells, the slice instances and the slice's layout in
        the top, against the slice's own GDS
@@ -148,7 +174,68 @@ only if each read-back fails.
    * - Netlist and SPEF
      - Reads both at each corner and counts the drivers without parasitics
      - none at any corner (27,740 instances, 25,082 at the top)
+   * - SDC
+     - Reads each mode's file on the timing netlist and fails on any
+       warning of the read, above all a constraint on an object that the
+       netlist does not have. It then lists the ports without an input or
+       output delay and the clock pins without a clock, and fails unless
+       the ports are those the constraints leave free on purpose.
+     - no warning, ``port_en`` and ``link_clk`` free; two accepted warnings
+       on ``u_pll/LOCK`` in each mode, ``rst_n`` and the eight
+       ``link<n>_clk`` free
+   * - Netlist with supply pins
+     - Links the netlist on the cells' LEF and checks that every supply pin
+       of every cell is on the block's supply of its own name (``VDD``,
+       ``VSS``, and ``VDDPLL`` at the PLL)
+     - 281,227 cells and 562,454 supply pins; 1,083,141 cells and
+       2,166,282 supply pins, all on their supply
 
+The first four rows give the figures of release run 012-release-1.0, which
+run 013-views-readback gave again, and the last three rows those of run
+013-views-readback. The timing of the typical and fast models is in that
+record.
+
+The free ports are the forwarded clocks, which are generated clocks on
+their ports, and the asynchronous inputs ``port_en`` and ``rst_n``, which
+the constraints bound with ``set_max_delay``. The PLL's views give ``LOCK`` no
+timing arc, so the timer warns at both exceptions from ``u_pll/LOCK``: the
+bound starts at the pin alone, and the hold false path starts no path. The
+read-back lists these two warnings and accepts them, and it fails if the
+pin is missing from the netlist.
+
+.. list-table:: Planted faults of ``make views-check-fault``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Read-back
+     - Fault
+     - Failure
+   * - LEF and slow Liberty
+     - top abstract without the pin ``link0_rx_valid``
+     - the abstract and the model differ
+   * - LEF and slow Liberty
+     - slow slice model cut off halfway
+     - the model does not read
+   * - Typical and fast Liberty
+     - fast slice model without the setup arc of ``partner_up``
+     - arcs differ from the slow model
+   * - GDS
+     - top layout with seven empty slices
+     - expected 8 slices
+   * - Netlist and SPEF
+     - slow slice parasitics without one net
+     - drivers without parasitics
+   * - SDC
+     - slice ``func`` constraints on a port ``rx_valid_n``
+     - three warnings that the port is not found, and ``rx_valid`` left
+       without a delay
+   * - Netlist with supply pins
+     - top netlist with the PLL's ``VDDPLL`` pin on ``VDD``
+     - ``u_pll/VDDPLL`` is not on its supply
+
+The read-backs do not check the SDC's environment (``set_load`` and
+``set_driving_cell``), which no timing of the netlist shows missing, nor that
+the supply-pin netlist holds the same cells as the layout.
 
 Using the views
 ===============

@@ -228,3 +228,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 10 edges over the adjusted capacity, all with free tracks
      - 0 (3 draws, at least 721 of 1,798 windows)
      - 574.9 x 308.6 um die
+   * - 013-views-readback
+     - make views and views-check-fault on 012's databases, every view read back
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - unchanged
