@@ -988,3 +988,47 @@ Vt mix
 
 LVT is the main flavour. SLVT cells are at most 32% of the cells at each level
 and over the whole core, and are used only on paths that fail with LVT.
+
+
+ECO 1: saturating error counters
+================================
+
+Release 1.1 changes one rule of the slice. ``BAD`` and ``UNKNOWN`` stop at
+0xFFFF and hold that value until a write clears them, while ``RX`` and ``TX``
+keep wrapping at 16 bits, since software reads them as deltas (the interface
+notes give the rule). The change is made as an ECO on the routed release 1.0
+slice, so the rest of the layout stays as released. The RTL in ``rtl/`` stays
+as released, and so do the constraints and the flow scripts, so that make still
+rebuilds the release 1.0 databases. The change is kept in ``eco/`` as patches
+of the RTL and of the testbench, which ``make eco1-src`` applies to a copy in
+``build/eco1/src``.
+
+The ECO runs in these steps (``flow/eco/cones.tcl`` and ``flow/eco/slice.tcl``):
+
+#. The patched copy is synthesized with the release's script and settings.
+#. The fan-in cones of the changed registers (``bad_count`` and
+   ``unknown_count``, 32 flops) are taken from that netlist, back to registers
+   and ports. They hold 147 cells, which is the most that the ECO may add.
+#. On the routed release slice, every net in the released cones of the same
+   registers gets a signature: a register output or a port stands for itself,
+   a buffer passes on its input's signature, and a gate combines its logic
+   function with its inputs' signatures. Equal signatures mean equal logic.
+#. The patched cones are built from released nets of equal signature where
+   one exists, and from new cells where none does. Each changed register's
+   data pin is then moved to its patched net, and the released cells that no
+   longer drive anything are removed.
+#. The new cells are placed at the mean of the cells they connect to, then
+   legalized with every released cell locked, so that no released cell moves.
+   The fill is taken out for this step and put back except where a new cell
+   stands.
+#. Only the nets whose pins changed lose their wires, and are routed again.
+   The stage then extracts the wires and writes the database, DEF and SPEF.
+
+The slice's abstract must not change, since the top is not laid out again. Its
+LEF is written from the ECO database as for the release, and the build stops
+unless it equals the released LEF byte for byte (same outline, pins, pin order
+and obstructions). The M6 band that the top reserves for the crossbar buses
+is blocked in the slice's database, so the router cannot use it. The top of
+release 1.1 is the release 1.0 top, with the ECO slice's GDS merged in and its
+Liberty models at the three corners. The top's own cells and wires are not
+touched.

@@ -1,0 +1,93 @@
+====================================================
+014-eco1-slice: the ECO 1 stage on the release slice
+====================================================
+
+ECO 1 makes ``BAD`` and ``UNKNOWN`` saturate at 0xFFFF (specification, ECO 1:
+saturating error counters). This run built the stage and judged its result
+with the sign-off command, apart from the bench, coverage, mutants, gate-level
+simulation, faults and DRC, which waited for the ECO testbench. The start was
+the release 1.0 slice of run 012, in ``build/slice``, at commit d5de772. The
+run was::
+
+  make eco1-slice eco1-views eco1-top THREADS=8
+  signoff run signoff/slice_eco1.toml --only frozen,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals -j 6
+
+The patched synthesis has 22,217 cells, five more than the release's 22,212.
+Its fan-in cones of the 32 changed registers hold 147 cells (from the cones
+step). The ECO stage took about a minute:
+
+::
+
+  eco: before the change, setup 17.6 ps, hold 6.2 ps
+  eco: 32 changed registers found
+  eco: 170 cells in the released cones
+  eco: 110 cells added, 32 registers rewired
+  eco: 102 released cells removed
+  eco: 102 nets dropped, 189 nets touched
+  eco: 400 fillers under new cells left out
+  eco: 189 nets to route again
+  eco: after the change, setup 18.0 ps, hold 6.2 ps
+
+Of the 147 cells of the patched cones, 37 matched a released net and 110 are
+new. Synthesis mapped the saturating counters to a different structure from
+the wrapping ones, so that little of the released incrementers was reused.
+The detailed router ended with 0 violations after three repair passes.
+
+Results
+=======
+
+Every check that ran passed, and the abstract equals the released one byte
+for byte (``eco1: the ECO slice's abstract equals the released one``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 012)
+     - ECO 1 (this run)
+   * - setup slack, func, slow
+     - +20.9 ps
+     - +17.5 ps
+   * - hold slack, func, fast
+     - +4.3 ps
+     - +4.3 ps
+   * - cells added, removed, resized, moved
+     - none
+     - 110, 102, 0, 0 (goals: at most 147, 0 resized, 0 moved)
+   * - nets rerouted (frozen figure)
+     - none
+     - 296
+   * - placed cells
+     - 27,734
+     - 27,742
+   * - static IR drop, VSS
+     - 0.34%
+     - 0.34%
+
+The worst setup path is the same as in the release (``scan_in[0]`` to
+``u_sched.req_valid``), 3.4 ps slower. It runs beside rerouted wires. The
+frozen check counts 296 rerouted nets against the 189 whose pins changed: the
+detailed router also moved 107 neighbouring wires while it cleared the new
+wires' spacing. The router has no setting that holds the other wires, so this
+is listed as a weakness of the stage.
+
+Equivalence passed against the patched synthesis (``equiv``) and against the
+patched RTL (``rtl``), with the same note as the release: one compare point of
+the queue manager (``u_qm.pool_ok``) rests on random cycles.
+
+What failed on the way
+======================
+
+- The register patterns (``bad_count\[*``) were first read as a Tcl list,
+  which dropped the backslashes, so the cones step found no register. The step
+  now splits the words without list parsing.
+- The fan-in search also returns the design's top instance, which has no
+  name, and the stage first took it for a cell.
+- The sign-off command cannot read the router's database, so the frozen start
+  is the released DEF.
+- The top of release 1.1 keeps the released top's DEF unchanged. The sign-off
+  command refuses a frozen start that equals the final layout ("frozen.start
+  is the final layout itself"), so ``top_eco1:frozen`` cannot run.
+
+Not run here: the bench, coverage, mutants, gate-level simulation, faults and
+DRC of ``slice_eco1``.
