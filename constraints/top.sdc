@@ -89,10 +89,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# LOCK has no clock either, since the PLL's views give it no timing arc. It is bounded the same
-# way into the lock synchronizer and the core reset clear.
+# LOCK has no clock either, and the PLL's views give it no timing arc. The bound makes the pin
+# the start of its paths into the lock synchronizer and the core reset clear, which are timed
+# against one core period. No hold check starts at the pin, so it has no hold exception.
 set_max_delay 1111 -ignore_clock_latency -from [get_pins u_pll/LOCK]
-set_false_path -hold -from [get_pins u_pll/LOCK]
 
 if {$mode eq "shift"} {
     # Both test clock multiplexers pass scan_clk alone here. ref_clk still reaches the reference

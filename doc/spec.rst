@@ -319,7 +319,7 @@ that gives the same reason.
      - pin without a clock, into every domain
      - asserted at any time and released through a synchronizer in each
        domain
-   * - ``u_pll/LOCK``, bound and no hold (top)
+   * - ``u_pll/LOCK``, bound (top)
      - func, shift
      - PLL pin without a timing arc, into the lock synchronizer and the
        core reset clear
@@ -371,6 +371,15 @@ that gives the same reason.
        the clear at both synchronizer flops equals ``rst_n`` while
        ``soft_reset_active`` toggles. ``make scan-shift-fault`` shows that
        it fails on a netlist without the mask.
+
+The PLL's views give ``LOCK`` no timing arc, so no path would start at the
+pin by itself. Its bound makes it the start of the paths into the lock
+synchronizer and the core reset clear, and times them against one core
+period. No hold check starts at the pin, so it has no hold exception. What makes the crossing safe is its structure: ``LOCK``
+enters the core domain through a two-flop synchronizer, and it asserts the
+core reset synchronizer asynchronously, which releases the reset through its
+two flops. The sign-off command's crossings check finds both structures in
+the final netlist.
 
 In shift the path of the last row is blocked by logic and not by case
 analysis. Synthesis builds the clear as one complex gate (an AO32 in the
