@@ -375,11 +375,13 @@ that gives the same reason.
 The PLL's views give ``LOCK`` no timing arc, so no path would start at the
 pin by itself. Its bound makes it the start of the paths into the lock
 synchronizer and the core reset clear, and times them against one core
-period. No hold check starts at the pin, so it has no hold exception. What makes the crossing safe is its structure: ``LOCK``
-enters the core domain through a two-flop synchronizer, and it asserts the
-core reset synchronizer asynchronously, which releases the reset through its
-two flops. The sign-off command's crossings check finds both structures in
-the final netlist.
+period. No hold check starts at the pin, so it has no hold exception. A hold
+exception there would constrain nothing, and ``make sdc-check`` fails on any
+exception that names a pin at which no path can start. What makes the
+crossing safe is its structure: ``LOCK`` enters the core domain through a
+two-flop synchronizer, and it asserts the core reset synchronizer
+asynchronously, which releases the reset through its two flops. The sign-off
+command's crossings check finds both structures in the final netlist.
 
 In shift the path of the last row is blocked by logic and not by case
 analysis. Synthesis builds the clear as one complex gate (an AO32 in the

@@ -19,6 +19,7 @@ FUNCTION = [
 ]
 FLOW = [
     ("slice placement", "make place-slice THREADS=6"),
+    ("slice constraints", "make sdc-check-slice"),
     ("placed checks", "make check-placed-slice THREADS=6"),
     ("placed checks fault", "make check-placed-fault THREADS=6"),
     ("floorplan checks", "make check-slice"),
@@ -32,6 +33,8 @@ FLOW = [
     ("equivalence fault", "make equivalence-slice-fault THREADS=6"),
     ("slice early", "make early-slice"),
     ("top early", "make early-top THREADS=6 TOP_SLICE_VIEWS=build/top/planned"),
+    ("top constraints", "make sdc-check-top TOP_SLICE_VIEWS=build/top/planned"),
+    ("top constraints fault", "make sdc-check-fault TOP_SLICE_VIEWS=build/top/planned"),
 ]
 
 lock = threading.Lock()

@@ -138,6 +138,7 @@ checkout.
 | `make views-check-fault` | a planted fault in each kind of view, which its read-back must catch |
 | `make model` | the two protocol models (outside CI) |
 | `make xcheck`, `make scan-shift`, `make project-checks` | the four-state reset simulation, the scan shift through all 18 chains, and the layout checks that sign-off does not make |
+| `make sdc-check`, `make sdc-check-fault` | each level's constraints read on its synthesized netlist in every mode, failing on an exception that names a pin at which no path can start; the fault target plants one from `LOCK` |
 
 Each stage of the flow writes its own database under `build/` and is redone
 only when the content of its inputs changes.
