@@ -19,7 +19,7 @@ define scan_netlist
 	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(2).layout.v > $(2)
 endef
 
-# scan_simulate: run folder, bench module, design files, plusargs, bench parameters (NAME=VALUE ..)
+# scan_simulate: run folder, bench module, design files, plusargs
 # The netlists run in four states from X, with the cells' timing left out.
 define scan_simulate
 	@for file in $(SCAN_CELL_MODELS) $(SCAN_MEMORY_MODELS) $(3); do \
@@ -29,7 +29,7 @@ define scan_simulate
 	@rm -f $(1)/sim.log $(1)/exit_code
 	@echo "scan: simulating $(2), log $(1)/sim.log"
 	@SECONDS=0; $(POPPY) sim --timescale 1ps/1ps $(3) $(SCAN_MEMORY_MODELS) $(addprefix -v ,$(SCAN_CELL_MODELS)) \
-	  --top $(2) $(addprefix -G ,$(5)) --seed 1 -nospecify --threads 1 --build-threads $(SCAN_SIM_THREADS) \
+	  --top $(2) --seed 1 -nospecify --threads 1 --build-threads $(SCAN_SIM_THREADS) \
 	  $(4) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_code; grep -E '^(scan|SCAN)' $(1)/sim.log | head -80; \
 	  echo "scan: simulation took $$SECONDS s, exit code $$(cat $(1)/exit_code)"
 endef
