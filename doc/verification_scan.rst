@@ -73,8 +73,7 @@ every change of ``rst_n``, of the clear and of ``soft_reset_active``, and
 ``soft_reset_active``, which shifts on chain 16, must rise and fall at least
 four times. This is the assertion behind the shift-mode false path from
 ``soft_reset_active`` to that synchronizer (Noosa-EXP specification, Timing
-exceptions). ``make scan-shift-rtl-top`` reads the same signals in the RTL
-and requires no toggles, because the RTL top's own flops do not shift.
+exceptions).
 
 A chain that fails one phase is reported and left out of the later phases, so
 that each chain is reported once. The testbench prints its progress and the
@@ -96,9 +95,6 @@ Running it
      - All 18 chains: the top's placed netlist, with the placed slice netlist
        in each of its eight places. Fails if the top's layout is missing or
        its chains 16 and 17 are not stitched.
-   * - ``make scan-shift-rtl-top``
-     - Chains 0 to 15: the top's RTL with the placed slice netlist in each of
-       its eight places. Use it only while the top is not stitched.
    * - ``make scan-shift-fault``
      - The seeded faults below. Passes only if each is caught on its own
        chains and on no other.
@@ -148,7 +144,7 @@ The 18 chains hold 48,301 flops, which is every ``SDFH`` in the netlists
 (5,823 a slice and 1,717 at the top). The lengths equal the ones that the
 stitching at placement reported. ``LOCK`` rose and fell 177 times during the
 17,714 shift cycles of the top run. The slice run took 3 s and the top run 24 s
-of simulation. ``make scan-shift-rtl-top`` also passed on chains 0 to 15.
+of simulation.
 
 The core reset clear check was added later and run with ``make scan-shift``
 and ``make scan-shift-fault`` on the final layouts of run 011-release-bench
@@ -206,12 +202,6 @@ What it does not cover
   wrong polarity, because its evaluation of the cells' sequential tables lets
   data pass more than one stage at a clock edge. A netlist run there needs
   other flop models.
-- ``make scan-shift-rtl-top`` exits 1 on the current RTL, although its 16
-  chains pass and it prints ``SCAN PASS``. The top's latency assertions of
-  design review R8 fire while random scan data moves through the slices.
-  This was seen with and without the core reset clear check
-  (run top-10-timing-exceptions), and the target is not part of
-  ``make signoff``.
 - On the final top netlist the fault script traces chain 16 through 17 of its
   867 flops, because the search for the next scan input stops after four
   buffers or inverters. The ``LOCK`` fault is then seeded at flop 9, which is

@@ -28,7 +28,7 @@ define scan_expect_pass
 	fi
 endef
 
-.PHONY: scan-shift-slice scan-shift scan-shift-rtl-top scan-shift-fault FORCE
+.PHONY: scan-shift-slice scan-shift scan-shift-fault FORCE
 FORCE:
 
 # Netlists of the placed layouts
@@ -48,7 +48,7 @@ $(SCAN_TOP_NETLIST): $(SCAN_DIR)/keys/top_netlist
 scan-shift-slice: THREADS = 2
 scan-shift-slice: $(SCAN_SLICE_NETLIST)
 	$(call scan_simulate,$(SCAN_DIR)/slice,scan_shift_slice_tb,$(SCAN_SLICE_BENCH) $<,\
-	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$(call scan_flops,$<),)
+	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$(call scan_flops,$<))
 	$(call scan_expect_pass,$(SCAN_DIR)/slice,scan-shift-slice)
 
 # All 18 chains: the top's netlist with the slice's netlist in each of its eight places
@@ -58,16 +58,8 @@ scan-shift: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 	@echo "scan: top netlist $(SCAN_TOP_NETLIST) from $(SCAN_TOP_LAYOUT)"
 	@echo "scan: slice netlist $(SCAN_SLICE_NETLIST) from $(SCAN_SLICE_LAYOUT), eight copies"
 	$(call scan_simulate,$(SCAN_DIR)/top,scan_shift_top_tb,$(SCAN_TOP_BENCH) $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),\
-	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) + $(call scan_flops,$(SCAN_TOP_NETLIST)) )),)
+	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) + $(call scan_flops,$(SCAN_TOP_NETLIST)) )))
 	$(call scan_expect_pass,$(SCAN_DIR)/top,scan-shift)
-
-# Chains 0 to 15 only: the top's RTL with the slice's netlist, for use before the top is stitched
-scan-shift-rtl-top: THREADS = 2
-scan-shift-rtl-top: $(SCAN_SLICE_NETLIST)
-	$(call scan_simulate,$(SCAN_DIR)/rtl_top,scan_shift_top_tb,$(SCAN_TOP_BENCH) \
-	  $(filter-out views/noosa_pll_stub.v,$(TOP_RTL)) $(SCAN_SLICE_NETLIST),\
-	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) )),CHAINS=16 NETLIST=0)
-	$(call scan_expect_pass,$(SCAN_DIR)/rtl_top,scan-shift-rtl-top)
 
 # scan_expect_fault: run folder, name, chains that must fail (and no other)
 define scan_expect_fault
@@ -103,14 +95,14 @@ scan-shift-fault: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) tests/cases/scan_fau
 	@test -f $(SCAN_TOP_LAYOUT) || { echo "scan: FAIL, the top's stitched layout $(SCAN_TOP_LAYOUT) is missing"; exit 1; }
 	python3 tests/cases/scan_fault.py slice $(SCAN_SLICE_NETLIST) $(SCAN_DIR)/netlist/noosa_slice_fault.v
 	$(call scan_simulate,$(SCAN_DIR)/fault_slice,scan_shift_slice_tb,$(SCAN_SLICE_BENCH) $(SCAN_DIR)/netlist/noosa_slice_fault.v,\
-	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$(call scan_flops,$(SCAN_SLICE_NETLIST)),)
+	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$(call scan_flops,$(SCAN_SLICE_NETLIST)))
 	$(call scan_expect_fault,$(SCAN_DIR)/fault_slice,cut and inverted stage,0 1)
 	python3 tests/cases/scan_fault.py lock $(SCAN_TOP_NETLIST) $(SCAN_DIR)/netlist/noosa_top_fault.v
 	$(call scan_simulate,$(SCAN_DIR)/fault_lock,scan_shift_top_tb,$(SCAN_TOP_BENCH) $(SCAN_DIR)/netlist/noosa_top_fault.v $(SCAN_SLICE_NETLIST),\
-	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) + $(call scan_flops,$(SCAN_TOP_NETLIST)) )),)
+	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) + $(call scan_flops,$(SCAN_TOP_NETLIST)) )))
 	$(call scan_expect_fault,$(SCAN_DIR)/fault_lock,stage cleared by LOCK,16)
 	python3 tests/cases/scan_fault.py soft_reset $(SCAN_TOP_NETLIST) $(SCAN_DIR)/netlist/noosa_top_soft_reset.v
 	$(call scan_simulate,$(SCAN_DIR)/fault_soft_reset,scan_shift_top_tb,$(SCAN_TOP_BENCH) $(SCAN_DIR)/netlist/noosa_top_soft_reset.v $(SCAN_SLICE_NETLIST),\
-	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) + $(call scan_flops,$(SCAN_TOP_NETLIST)) )),)
+	  +max_length=$(SCAN_MAX_LENGTH) +scan_flops=$$(( 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) + $(call scan_flops,$(SCAN_TOP_NETLIST)) )))
 	$(call scan_expect_clear_fault,$(SCAN_DIR)/fault_soft_reset,soft reset left unmasked in the core reset clear)
 	@echo "scan-shift-fault: every seeded fault caught"

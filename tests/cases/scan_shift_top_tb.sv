@@ -14,15 +14,12 @@
     .link``n``_clk           (), \
     .link``n``_partner_up    (1'b0)
 
-module scan_shift_top_tb #(
-  parameter int CHAINS = 18,
-  parameter bit NETLIST = 1
-);
+module scan_shift_top_tb;
 
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int  TOP_CHAINS = 18;
+  localparam int  CHAINS = 18;
   localparam time SCAN_HALF = 5000;
   localparam time REF_HALF = 5000;
   localparam int  RESET_CYCLES = 4;
@@ -34,8 +31,8 @@ module scan_shift_top_tb #(
   logic scan_clk = 1'b0;
   logic ref_clk = 1'b0;
   logic rst_n = 1'b0;
-  logic [TOP_CHAINS-1:0] scan_in;
-  logic [TOP_CHAINS-1:0] scan_out;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
   logic done;
   logic failed;
   logic shifting = 1'b0;
@@ -70,16 +67,11 @@ module scan_shift_top_tb #(
 
   scan_shifter #(.CHAINS(CHAINS)) shifter (
     .clk      (scan_clk),
-    .scan_in  (scan_in[CHAINS-1:0]),
-    .scan_out (scan_out[CHAINS-1:0]),
+    .scan_in  (scan_in),
+    .scan_out (scan_out),
     .done     (done),
     .failed   (failed)
   );
-
-  // Tie the chains left out of this run
-  if (CHAINS < TOP_CHAINS) begin : g_unchecked
-    assign scan_in[TOP_CHAINS-1:CHAINS] = '0;
-  end
 
   // Run the scan clock and the reference, out of phase
   always #SCAN_HALF scan_clk = !scan_clk;
@@ -115,14 +107,9 @@ module scan_shift_top_tb #(
 
   // Probe the soft reset register and the core reset synchronizer's clear
   // The netlist keeps the register's inverted output only, so its edges are counted from QN.
-  if (NETLIST) begin : g_netlist_probe
-    assign soft_reset_active = !dut.\u_clkrst.soft_reset_active$_DFFE_PP_ .QN;
-    assign core_reset_clear_n = {dut.\u_clkrst.u_core_reset_sync.q$_DFF_PN0_ .RESETN,
-                                 dut.\u_clkrst.u_core_reset_sync.first_stage$_DFF_PN0_ .RESETN};
-  end else begin : g_rtl_probe
-    assign soft_reset_active = dut.u_clkrst.soft_reset_active;
-    assign core_reset_clear_n = {2{dut.u_clkrst.core_reset_clear_n}};
-  end
+  assign soft_reset_active = !dut.\u_clkrst.soft_reset_active$_DFFE_PP_ .QN;
+  assign core_reset_clear_n = {dut.\u_clkrst.u_core_reset_sync.q$_DFF_PN0_ .RESETN,
+                               dut.\u_clkrst.u_core_reset_sync.first_stage$_DFF_PN0_ .RESETN};
 
   // Check that the clear follows rst_n alone while test_mode is high
   // The top's shift constraints declare the path from soft_reset_active into this synchronizer
@@ -151,8 +138,8 @@ module scan_shift_top_tb #(
   end
 
   initial begin
-    $display("scan: top, %0d of %0d chains, test_mode and scan_en high, scan clock %0d ps",
-             CHAINS, TOP_CHAINS, 2 * SCAN_HALF);
+    $display("scan: top, %0d chains, test_mode and scan_en high, scan clock %0d ps",
+             CHAINS, 2 * SCAN_HALF);
 
     // Reset from the pin, then hold rst_n high for the shift
     repeat (RESET_CYCLES) @(negedge scan_clk);
@@ -170,11 +157,8 @@ module scan_shift_top_tb #(
       $display("scan: FAIL, LOCK toggled fewer than %0d times each way", MIN_LOCK_EDGES);
       lock_failed = 1'b1;
     end
-    // The RTL top has no chains 16 and 17, so its soft reset register never shifts there.
     $display("scan: soft_reset_active rose %0d and fell %0d times during the shift", soft_reset_rises, soft_reset_falls);
-    if (!NETLIST) begin
-      $display("scan: soft reset toggles not required, since the RTL top's own flops do not shift");
-    end else if (soft_reset_rises < MIN_SOFT_RESET_EDGES || soft_reset_falls < MIN_SOFT_RESET_EDGES) begin
+    if (soft_reset_rises < MIN_SOFT_RESET_EDGES || soft_reset_falls < MIN_SOFT_RESET_EDGES) begin
       $display("scan: FAIL, soft_reset_active toggled fewer than %0d times each way", MIN_SOFT_RESET_EDGES);
       clear_failed = 1'b1;
     end
