@@ -572,3 +572,61 @@ reason. The level and the line of RTL name each one.
        either way, and the RTL has no scan path to observe.
      - None in the bench. Test mode is exercised only by the scan shift
        simulation on the layouts, which does not cover this RTL mutant.
+
+
+Review of release 1.0
+=====================
+
+Release 1.0 was reviewed after its sign-off, against its constraints, its
+make targets and its run records. The findings below are settled in release
+1.1 without a change of the RTL or of the released databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 5
+     - ``make scan-shift-rtl-top`` exits 1 on the released RTL, although its
+       16 chains pass and it prints ``SCAN PASS``, because the top's latency
+       assertions of R8 fire while random scan data moves through the
+       slices. It is not part of ``make signoff``, and the scan shift guide
+       listed it as a target.
+     - minor
+     - Removed, with the chain count and the RTL probe that only it used in
+       the top's scan bench, the bench parameters of the simulation recipe
+       and every mention in the documents. The target served only while the
+       top's chains were not stitched, and ``make scan-shift`` runs all 18
+       chains through the layouts' netlists. Passing it without touching
+       the RTL would need the bench to switch off the design's assertions
+       during the shift, and would cover nothing that ``make scan-shift``
+       does not.
+     - ``make scan-shift`` and ``make scan-shift-fault`` on the rebuilt top
+       (run top-11-lock-exceptions): every chain at its length, ``LOCK``
+       177 and ``soft_reset_active`` 2,211 edges each way, every seeded
+       fault caught.
+   * - 6
+     - The top's constraints carry a bound and a hold false path from
+       ``u_pll/LOCK``, and the PLL's views give the pin no timing arc. The
+       hold false path draws STA-1554 (no path can start at the pin) at
+       every stage that reads the constraints, constrains nothing, and no
+       check failed on it. The bound was taken to be void as well, but with
+       it both the layout tool and the sign-off timer start paths at the pin
+       and time them, and without it the top's placement changes.
+     - minor
+     - The hold false path is removed and the bound kept, each with its
+       reason in the specification (Timing exceptions). ``make sdc-check``
+       reads both levels' constraints on their synthesized netlists in
+       every mode and fails on STA-1554. CI runs it, with ``make
+       sdc-check-fault``, which passes only when the check fails on a copy
+       of the constraints with the hold false path planted again.
+     - Run top-11-lock-exceptions: the top rebuilt from synthesis gives
+       ``6_final.def`` and ``6_final.odb`` equal to run 012-release-1.0 and a
+       GDS digest, write times zeroed, equal to its. The check fails on the
+       release 1.0 constraints and on the planted copy. Sign-off timing,
+       crossings and sdc pass (PARTIAL, 9 checks), with setup +30.4 ps and
+       hold +7.6 ps.

@@ -228,3 +228,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 10 edges over the adjusted capacity, all with free tracks
      - 0 (3 draws, at least 721 of 1,798 windows)
      - 574.9 x 308.6 um die
+   * - top-11-lock-exceptions
+     - make gds-top from synthesis without the hold exception from ``LOCK``, sign-off timing, crossings and sdc (PARTIAL, 9 passed)
+     - +30.4
+     - 0
+     - +7.6
+     - as 012 (same databases)
+     - not rerun
+     - as 012 (same databases)

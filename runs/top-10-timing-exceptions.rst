@@ -153,13 +153,17 @@ is not a valid start point (STA-1554), because the PLL's views give the pin
 no timing arc. Sign-off still lists a bound of +1,091.5 ps from ``LOCK`` into
 the lock synchronizer at the slow corner in func. Whether the timer applies
 the ``set_max_delay`` and hold exception from ``LOCK`` to every path was not
-settled here.
+settled here. Run top-11-lock-exceptions settled it later: the bound makes
+``LOCK`` the start of its paths and times them, and the hold exception
+constrains nothing and has been removed.
 
 Not checked
 ===========
 
-``make scan-shift-rtl-top`` exits 1, with its 16 chains passing and ``SCAN
-PASS`` printed, because the top's latency assertions of design review R8 fire
-while random scan data moves through the slices. It did so before the clear
-check was added, and it is not part of ``make signoff``. The slice views and
-the top layout were not rebuilt, since no constraint changed in effect.
+The scan shift of the top's RTL with the slice netlists in its eight places
+(chains 0 to 15) exits 1, with its 16 chains passing and ``SCAN PASS``
+printed, because the top's latency assertions of design review R8 fire while
+random scan data moves through the slices. It did so before the clear check
+was added, and it is not part of ``make signoff``. Its target has since been
+removed (run top-11-lock-exceptions). The slice views and the top layout were
+not rebuilt, since no constraint changed in effect.
