@@ -591,11 +591,12 @@ make targets and its run records. The findings below are settled in release
      - Fix
      - Test or run
    * - 5
-     - ``make scan-shift-rtl-top`` exits 1 on the released RTL, although its
-       16 chains pass and it prints ``SCAN PASS``, because the top's latency
-       assertions of R8 fire while random scan data moves through the
-       slices. It is not part of ``make signoff``, and the scan shift guide
-       listed it as a target.
+     - The scan shift target for the top's RTL, which shifts chains 0 to 15
+       through it with the slice netlist in each of its eight places, exits
+       1 on the released RTL, although its 16 chains pass and it prints
+       ``SCAN PASS``, because the top's latency assertions of R8 fire while
+       random scan data moves through the slices. It is not part of ``make
+       signoff``, and the scan shift guide listed it as a target.
      - minor
      - Removed, with the chain count and the RTL probe that only it used in
        the top's scan bench, the bench parameters of the simulation recipe
