@@ -574,11 +574,12 @@ reason. The level and the line of RTL name each one.
        simulation on the layouts, which does not cover this RTL mutant.
 
 
-Release 1.0 review
-==================
+Review of release 1.0
+=====================
 
-The findings of the review of release 1.0 are listed here with the change
-that settles each.
+Release 1.0 was reviewed after its sign-off, against its constraints, its
+make targets and its run records. The findings below are settled in release
+1.1 without a change of the RTL or of the released databases.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +590,7 @@ that settles each.
      - Severity
      - Fix
      - Test or run
-   * - V4
+   * - F4
      - ``make views`` wrote the typical and fast timing models, the SDC of
        each mode and the netlists with supply pins of both levels, and read
        none of them back. A model with an arc missing, constraints on an
@@ -610,3 +611,44 @@ that settles each.
        ``make views-check-fault`` plants a fast model without one arc,
        constraints on a missing port and the PLL's ``VDDPLL`` on ``VDD``,
        each failed by its read-back
+   * - F5
+     - The scan shift target for the top's RTL, which shifts chains 0 to 15
+       through it with the slice netlist in each of its eight places, exits
+       1 on the released RTL, although its 16 chains pass and it prints
+       ``SCAN PASS``, because the top's latency assertions of R8 fire while
+       random scan data moves through the slices. It is not part of ``make
+       signoff``, and the scan shift guide listed it as a target.
+     - minor
+     - Removed, with the chain count and the RTL probe that only it used in
+       the top's scan bench, the bench parameters of the simulation recipe
+       and every mention in the documents. The target served only while the
+       top's chains were not stitched, and ``make scan-shift`` runs all 18
+       chains through the layouts' netlists. Passing it without touching
+       the RTL would need the bench to switch off the design's assertions
+       during the shift, and would cover nothing that ``make scan-shift``
+       does not.
+     - ``make scan-shift`` and ``make scan-shift-fault`` on the rebuilt top
+       (run top-11-lock-exceptions): every chain at its length, ``LOCK``
+       177 and ``soft_reset_active`` 2,211 edges each way, every seeded
+       fault caught.
+   * - F6
+     - The top's constraints carry a bound and a hold false path from
+       ``u_pll/LOCK``, and the PLL's views give the pin no timing arc. The
+       hold false path draws STA-1554 (no path can start at the pin) at
+       every stage that reads the constraints, constrains nothing, and no
+       check failed on it. The bound was taken to be void as well, but with
+       it both the layout tool and the sign-off timer start paths at the pin
+       and time them, and without it the top's placement changes.
+     - minor
+     - The hold false path is removed and the bound kept, each with its
+       reason in the specification (Timing exceptions). ``make sdc-check``
+       reads both levels' constraints on their synthesized netlists in
+       every mode and fails on STA-1554. CI runs it, with ``make
+       sdc-check-fault``, which passes only when the check fails on a copy
+       of the constraints with the hold false path planted again.
+     - Run top-11-lock-exceptions: the top rebuilt from synthesis gives
+       ``6_final.def`` and ``6_final.odb`` equal to run 012-release-1.0 and a
+       GDS digest, write times zeroed, equal to its. The check fails on the
+       release 1.0 constraints and on the planted copy. Sign-off timing,
+       crossings and sdc pass (PARTIAL, 9 checks), with setup +30.4 ps and
+       hold +7.6 ps.

@@ -236,3 +236,19 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - not rerun
      - unchanged
+   * - top-11-lock-exceptions
+     - make gds-top from synthesis without the hold exception from ``LOCK``, sign-off timing, crossings and sdc (PARTIAL, 9 passed)
+     - +30.4
+     - 0
+     - +7.6
+     - as 012 (same databases)
+     - not rerun
+     - as 012 (same databases)
+   * - 014-eco1-slice
+     - ECO 1 stage on 012's slice, slice_eco1 sign-off without bench, DRC and faults (PARTIAL, 22 passed)
+     - +17.5
+     - 0
+     - +4.3
+     - not rerun
+     - not run
+     - 16,188 die, frozen; 110 cells added, 102 removed

@@ -20,6 +20,7 @@ FUNCTION = [
 ]
 FLOW = [
     ("slice placement", "make place-slice THREADS=6"),
+    ("slice constraints", "make sdc-check-slice"),
     ("placed checks", "make check-placed-slice THREADS=6"),
     ("placed checks fault", "make check-placed-fault THREADS=6"),
     ("floorplan checks", "make check-slice"),
@@ -27,11 +28,14 @@ FLOW = [
     ("keep-out check fault", "make keepout-test"),
     ("cell count fault", "python3 tests/cases/count_cells_bad_test.py"),
     ("pin table fault", "python3 tests/cases/pin_table_bad_test.py"),
+    ("gds digest fault", "python3 tests/cases/gds_digest_test.py"),
     ("flat budgets fault", "sta -no_splash -exit tests/cases/flat_budgets_stale.tcl"),
     ("equivalence", "make equivalence-slice THREADS=6"),
     ("equivalence fault", "make equivalence-slice-fault THREADS=6"),
     ("slice early", "make early-slice"),
     ("top early", "make early-top THREADS=6 TOP_SLICE_VIEWS=build/top/planned"),
+    ("top constraints", "make sdc-check-top TOP_SLICE_VIEWS=build/top/planned"),
+    ("top constraints fault", "make sdc-check-fault TOP_SLICE_VIEWS=build/top/planned"),
 ]
 
 lock = threading.Lock()
