@@ -13,6 +13,7 @@ SIGNOFF_STEPS := \
   signoff-top \
   signoff-slice-eco1 \
   signoff-top-eco1 \
+  eco1-top-compare \
   xcheck-eco1 \
   scan-shift-eco1 \
   check-slice \

@@ -98,3 +98,12 @@ $(ECO1_TOP)/6_final.gds: $(ECO1_SLICE)/noosa_slice.gds $(ECO1_SLICE)/noosa_slice
 	  -rd slice_gds=$(ECO1_SLICE)/noosa_slice.gds -rd pll_lef=$(TOP_PLL_VIEWS)/noosa_pll.lef \
 	  > $(ECO1_TOP)/logs/6_gds.log 2>&1 || { tail -20 $(ECO1_TOP)/logs/6_gds.log; exit 1; }
 	@grep '^gds:' $(ECO1_TOP)/logs/6_gds.log
+
+# The 1.1 top's own layout against the released top's, since the sign-off command cannot
+# compare a layout with an equal start: only the slice's structures may differ
+.PHONY: eco1-top-compare
+eco1-top-compare: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/6_final.def
+	@cmp -s $(TOP_BUILD)/6_final.def $(ECO1_TOP)/6_final.def \
+	  && echo "eco1: the 1.1 top's DEF equals the released top's: no cell added, removed or moved, no net rerouted" \
+	  || { echo "eco1: FAIL, the 1.1 top's DEF differs from the released top's"; exit 1; }
+	python3 scripts/compare_gds.py --released $(TOP_BUILD)/6_final.gds --new $(ECO1_TOP)/6_final.gds --block-cell noosa_slice

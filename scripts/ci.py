@@ -29,6 +29,7 @@ FLOW = [
     ("cell count fault", "python3 tests/cases/count_cells_bad_test.py"),
     ("pin table fault", "python3 tests/cases/pin_table_bad_test.py"),
     ("gds digest fault", "python3 tests/cases/gds_digest_test.py"),
+    ("gds comparison fault", "python3 tests/cases/compare_gds_test.py"),
     ("flat budgets fault", "sta -no_splash -exit tests/cases/flat_budgets_stale.tcl"),
     ("equivalence", "make equivalence-slice THREADS=6"),
     ("equivalence fault", "make equivalence-slice-fault THREADS=6"),

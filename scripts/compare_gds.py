@@ -60,21 +60,36 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True, help="GDS of the released top")
     parser.add_argument("--new", required=True, help="GDS of the new top")
-    parser.add_argument("--block", required=True, help="GDS of the changed block")
     parser.add_argument("--block-cell", required=True, help="top structure of the changed block")
     args = parser.parse_args()
 
     released, released_sum = structures(args.released)
     new, new_sum = structures(args.new)
-    block, _ = structures(args.block)
     print(f"compare: {args.released}: {len(released)} structures, sha256 without time stamps {released_sum}")
     print(f"compare: {args.new}: {len(new)} structures, sha256 without time stamps {new_sum}")
-    if args.block_cell not in block:
-        print(f"compare: FAIL, {args.block} has no structure {args.block_cell}")
+    if args.block_cell not in new:
+        print(f"compare: FAIL, {args.new} has no structure {args.block_cell}")
         return 1
 
-    # Structures of the changed block may differ or be new; every other one must be equal
-    allowed = set(block)
+    # Find what the block places, and what the rest of the layout places without the block
+    def reachable(starts, stop):
+        seen = set()
+        stack = [name for name in starts if name != stop]
+        while stack:
+            name = stack.pop()
+            if name in seen or name not in new:
+                continue
+            seen.add(name)
+            stack.extend(child for child in new[name][1] if child != stop)
+        return seen
+
+    placed = {child for _, children in new.values() for child in children}
+    tops = [name for name in new if name not in placed]
+    outside = reachable(tops, args.block_cell)
+    inside = reachable([args.block_cell], None)
+
+    # Only the block and what it alone places may differ or be new
+    allowed = inside - outside
     failures = []
     changed = []
     for name in sorted(set(released) | set(new)):
