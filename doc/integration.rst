@@ -16,6 +16,26 @@ timing figures from the flat timing of both levels in the release run. Figures t
 PLL's views are estimates (section Estimates).
 
 
+Release 1.1
+===========
+
+Release 1.1 changes two registers of every slice and nothing at the block's
+boundary. ``BAD`` (0x20) and ``UNKNOWN`` (0x21) now stop at 0xFFFF and hold
+that value until a write clears them, where release 1.0 wrapped them to 0.
+``RX`` (0x22) and ``TX`` (0x23) still wrap. Software that reads the error
+counters as deltas must take 0xFFFF as "at least 65,535" (Noosa-EXP ports and
+registers).
+
+The change was made as an ECO on the routed release 1.0 slice (specification,
+ECO 1: saturating error counters), so the block's outline, pins, pin order,
+obstructions and supplies are those of release 1.0. The slice's abstract is
+equal to the released one byte for byte, and the top's own cells and wires are
+unchanged. What you take again is the GDS, in which the slices' layout
+changed, and the timing models, netlists and parasitics of both levels, which
+``make views`` writes from the release 1.1 layouts with ``VIEW_SLICE_BUILD=
+build/eco1/slice VIEW_TOP_GDS=build/eco1/top/6_final.gds``.
+
+
 Hand-off views
 ==============
 
