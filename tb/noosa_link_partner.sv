@@ -259,6 +259,13 @@ module noosa_link_partner
                         $realtime - eoc_time[l][tag]));
       return;
     end
+
+    // Back from its own reset, the partner keeps credits for tags it has not read back yet
+    if (relearn[l]) begin
+      credit[l][tag]++;
+      credit_total[l]++;
+      return;
+    end
     error($sformatf("link %0d: credit for tag %03h, which is not open", l, tag));
   endfunction
 
@@ -524,7 +531,8 @@ module noosa_link_partner
     word1_last = rx_valid === 1'b1 && !rx_word;
     rx_valid = 1'b0;
     tx_credit = 1'b0;
-    if (partner_up && down_request[l] && !cfg_in_flight[l] &&
+    if (partner_up && down_request[l] &&
+        (cfg_in_flight[l] ? down_in_request[l] && word1_last : !down_in_request[l]) &&
         (!down_after_word0[l] || (tx_word && tx_valid === 1'b1)) &&
         (!down_with_word1[l] || rx_word) && (!down_after_word1[l] || word1_last)) begin
       partner_up = 1'b0;

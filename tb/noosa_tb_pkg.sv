@@ -25,6 +25,9 @@ package noosa_tb_pkg;
   // slice may first sweep its connection table, one entry a cycle.
   localparam int CONFIG_CREDIT_DELAY = 48;
 
+  // Core cycles by which port_en must lead the soft reset request
+  localparam int QUIESCE_CYCLES = 4;
+
   // partner entry states
   localparam int P_CLOSED = 0;
   localparam int P_OPENING = 1;
@@ -228,6 +231,21 @@ package noosa_tb_pkg;
   int pll_pins_expect = 0;
   string pll_pins_where = "";
 
+  // soft reset leads, in core cycles, from the bound watchers
+  int request_lead = -1;
+  int reset_lead [LINKS];
+
+  // core reset timed onto an open write reaching one slice
+  int open_probe_slice = -1;
+  int open_probe_entry = 0;
+  event open_probe_taken;
+  int open_probe_hits = 0;
+
+  // partner reset with its own configuration request in flight, and a
+  // partner that has lost its entry table until it reads it back
+  bit down_in_request [LINKS];
+  bit relearn [LINKS];
+
   // latency probe
   bit latency_probe = 0;
   real latency_sent [LINKS][TAGS];
@@ -288,6 +306,9 @@ package noosa_tb_pkg;
       down_after_word0[l] = 1'b0;
       down_with_word1[l] = 1'b0;
       down_after_word1[l] = 1'b0;
+      down_in_request[l] = 1'b0;
+      relearn[l] = 1'b0;
+      reset_lead[l] = -1;
       order_log_on[l] = 1'b0;
       order_log[l].delete();
       partner_is_up[l] = 1'b0;

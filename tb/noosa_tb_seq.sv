@@ -359,7 +359,16 @@ package noosa_tb_seq;
       int result;
       logic [31:0] response;
       int unsigned downs;
+      int answered;
       downs = core_downs[l];
+      request_lead = -1;
+      for (int n = 0; n < LINKS; n++)
+        reset_lead[n] = -1;
+
+      // read SOFT_RESET from the other links while the soft reset goes in
+      for (int n = 0; n < LINKS; n++)
+        if (n != l)
+          cfg_post(n, request(2, TOP, T_SOFT_RESET, 0));
       cfg_post(l, request(1, TOP, T_SOFT_RESET, 16'h0001));
       cfg_no_response[l] = 1'b1;
       cfg_wait(l, response, result);
@@ -370,6 +379,23 @@ package noosa_tb_seq;
         error("soft reset did not take the links down");
       for (int n = 0; n < LINKS; n++)
         hold_word1[n] = 1'b0;
+
+      // A read served before the quiesce, or sent after the reset, must give
+      // 0. One that waits in the configuration unit is lost with the reset.
+      answered = 0;
+      for (int n = 0; n < LINKS; n++) begin
+        if (n == l)
+          continue;
+        cfg_wait(n, response, result);
+        if (result == 0) begin
+          answered++;
+          if (response[29:28] != 2'd0 || response[15:0] != 16'h0000)
+            error($sformatf("link %0d: SOFT_RESET read during a soft reset gave %08h", n,
+                            response));
+        end
+      end
+      $display("%0.0f ns SOFT_RESET read from %0d links during the soft reset: %0d answered 0, %0d lost",
+               $realtime, LINKS - 1, answered, LINKS - 1 - answered);
       post_status_reads();
       wait_up(400);
 
@@ -380,6 +406,46 @@ package noosa_tb_seq;
                         up_rise_time[0] - up_fall_time[0]));
       $display("%0.0f ns soft reset from link %0d, up low for %0.1f ns", $realtime, l,
                up_rise_time[0] - up_fall_time[0]);
+      check_quiesce_leads();
+    endtask
+
+    // Check that port_en fell at least QUIESCE_CYCLES before the request and each slice's reset
+    static task automatic check_quiesce_leads();
+      int least;
+      least = 1 << 30;
+      for (int n = 0; n < LINKS; n++) begin
+        if (reset_lead[n] < 0)
+          error($sformatf("slice %0d: no lead of port_en over rst_n measured", n));
+        else if (reset_lead[n] < QUIESCE_CYCLES)
+          error($sformatf("slice %0d: port_en fell %0d core cycles before rst_n, limit %0d", n,
+                          reset_lead[n], QUIESCE_CYCLES));
+        if (reset_lead[n] < least)
+          least = reset_lead[n];
+      end
+
+      // The clock and reset unit is bound only where it keeps its hierarchy
+      // (RTL and the slice's netlists), and its watcher fails a short lead.
+      if (request_lead >= 0)
+        $display("%0.0f ns port_en led the soft reset request by %0d core cycles and rst_n by %0d or more",
+                 $realtime, request_lead, least);
+      else
+        $display("%0.0f ns port_en led rst_n by %0d core cycles or more, request lead not seen",
+                 $realtime, least);
+    endtask
+
+    // Read SOFT_RESET from every link at once
+    static task automatic check_soft_reset_reads(input string where);
+      logic [31:0] response;
+      int result;
+      for (int l = 0; l < LINKS; l++)
+        cfg_post(l, request(2, TOP, T_SOFT_RESET, 0));
+      for (int l = 0; l < LINKS; l++) begin
+        cfg_wait(l, response, result);
+        if (result != 0 || response[29:28] != 2'd0 || response[15:0] != 16'h0000)
+          error($sformatf("link %0d: %s: SOFT_RESET read ended %0d with %08h, expected data 0", l,
+                          where, result, response));
+      end
+      $display("%0.0f ns %s: SOFT_RESET reads 0 on every link", $realtime, where);
     endtask
 
     // Post a read of STATUS on every link before the links come up
@@ -978,6 +1044,46 @@ package noosa_tb_seq;
       wind_down("churn");
     endtask
 
+    // Pin reset timed so that slice l first samples it low on the edge that
+    // takes an open write of CONN e. The entry must still read 0 afterwards.
+    static task automatic reset_on_open(input int l, input int e, input int d);
+      logic [31:0] response;
+      int result;
+      int hits;
+      bit taken;
+      hits = open_probe_hits;
+      open_probe_slice = l;
+      open_probe_entry = e;
+      open_post(l, e, tag_for(l, e, 2), d);
+      pc_enable[l][e] = 1'b0;
+      taken = 1'b0;
+      fork
+        begin
+          @(open_probe_taken);
+          taken = 1'b1;
+        end
+        cycles(400);
+      join_any
+      disable fork;
+      if (!taken)
+        error($sformatf("slice %0d: open of CONN %0d never taken by the configuration unit", l, e));
+
+      // the core reset register loads 0 at the next edge, and the slice sees it one edge later
+      pin_reset(30.0);
+      open_probe_slice = -1;
+      cfg_wait(l, response, result);
+      if (result != 1)
+        error($sformatf("link %0d: open cut by the pin reset ended %0d with %08h", l, result,
+                        response));
+      wait_up(400);
+      async_window = 1'b0;
+      if (open_probe_hits == hits)
+        error($sformatf("slice %0d: the reset missed the edge of the open of CONN %0d", l, e));
+      expect_read(l, l, e, 0, "CONN after a reset on its open");
+      $display("%0.0f ns slice %0d: CONN %0d reads 0 after a reset on the edge of its open",
+               $realtime, l, e);
+    endtask
+
     static task automatic test_reset_pin();
       int status;
       // PLL not yet locked when rst_n is released
@@ -1006,6 +1112,10 @@ package noosa_tb_seq;
       expect_pll_ctrl(2, 16'h0009, "PLL_CTRL after pin reset");
       drain(100);
 
+      // pin reset on the edge that takes an open of CONN 15
+      $display("%0.0f ns pin reset on the edge that takes an open of CONN 15", $realtime);
+      reset_on_open(0, 15, LINKS - 1);
+
       // pin reset alone, idle
       $display("%0.0f ns pin reset alone, idle", $realtime);
       post_status_reads();
@@ -1026,6 +1136,7 @@ package noosa_tb_seq;
       int status;
       int partial_tx;
       power_on(60.0);
+      check_soft_reset_reads("after power-on");
       reg_write(0, TOP, T_PLL_CTRL, 16'h0009 | (6 << 6), status);
       if (status != 0)
         error($sformatf("PLL_CTRL write status %0d", status));
@@ -1034,6 +1145,7 @@ package noosa_tb_seq;
       $display("%0.0f ns soft reset alone, idle", $realtime);
       soft_reset(3);
       check_status_reads("after idle soft reset");
+      check_soft_reset_reads("after idle soft reset");
       expect_pll_ctrl(1, 16'h0009 | (6 << 6), "PLL_CTRL after soft reset");
 
       // soft reset in mid-traffic, one receive packet cut after word 0
@@ -1051,6 +1163,7 @@ package noosa_tb_seq;
         for (int l = 0; l < LINKS; l++)
           gap[l] = 0;
         check_status_reads("after soft reset in traffic");
+        check_soft_reset_reads("after soft reset in traffic");
         check_entries_cleared(4, "after soft reset in traffic");
         partial_tx = 0;
         for (int l = 0; l < LINKS; l++)
@@ -1244,6 +1357,14 @@ package noosa_tb_seq;
       if (rx_partials[1] == 0)
         error("partner 1 reset did not drop a word 1");
 
+      // the partner's own open and EOC over its own reset
+      partner_own_reset(0, 9, 5);
+      for (int e = 0; e < ENTRIES; e++)
+        if (pc_state[0][e] == P_OPEN) begin
+          pc_enable[0][e] = 1'b1;
+          pc_remaining[0][e] = -1;
+        end
+
       // one partner reset while the others run
       $display("%0.0f ns one partner reset while the others run", $realtime);
       down_cycles[6] = 30;
@@ -1252,6 +1373,168 @@ package noosa_tb_seq;
       $display("%0.0f ns partner resets: %0d receive and %0d transmit packets cut", $realtime,
                rx_partials[3] + rx_partials[1], tx_partials[4]);
       wind_down("partner");
+    endtask
+
+    // Take partner l through its own reset, after which it has lost its entry table
+    static task automatic partner_reset_forgetting(input int l, input string what);
+      for (int i = 0; i < 400 && partner_is_up[l]; i++)
+        cycles(1);
+      if (partner_is_up[l]) begin
+        error($sformatf("link %0d: partner did not reset %s", l, what));
+        down_request[l] = 1'b0;
+      end
+      relearn[l] = 1'b1;
+      for (int e = 0; e < ENTRIES; e++) begin
+        pc_state[l][e] = P_CLOSED;
+        pc_enable[l][e] = 1'b0;
+        pc_close[l][e] = 1'b0;
+      end
+      for (int t = 0; t < TAGS; t++) begin
+        tag_open[l][t] = 1'b0;
+        discard[l][t] = 1'b0;
+      end
+      cfg_open_entry[l] = -1;
+      for (int i = 0; i < 400 && !partner_is_up[l]; i++)
+        cycles(1);
+      $display("%0.0f ns partner %0d reset %s and forgot its entries", $realtime, l, what);
+    endtask
+
+    // Read back every CONN register of slice l and take the entries over
+    static task automatic partner_relearn(input int l);
+      int value;
+      int t;
+      int open_entries;
+      open_entries = 0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        reg_read(l, l, e, value);
+        t = value[9:0];
+        pc_tag[l][e] = t;
+        pc_dest[l][e] = value[12:10];
+        pc_remaining[l][e] = 0;
+        case (value[15:14])
+          2'b10: begin
+            pc_state[l][e] = P_OPEN;
+            tag_open[l][t] = 1'b1;
+            open_entries++;
+
+            // an open whose response was not matched starts its tag afresh
+            if (!conn_live[l][t] || conn_dest[l][t] != value[12:10]) begin
+              conn_live[l][t] = 1'b1;
+              conn_dest[l][t] = value[12:10];
+              conn_gen[l][t] = (conn_gen[l][t] + 1) % 63;
+              conn_sent[l][t] = 0;
+              conn_recv[l][t] = 0;
+              conn_eoc_sent[l][t] = 1'b0;
+              conn_eoc_seen[l][t] = 1'b0;
+            end
+          end
+          2'b01: begin
+            pc_state[l][e] = P_CLOSING;
+            discard[l][t] = 1'b1;
+            eoc_time[l][t] = $realtime;
+            if (credit[l][t] != 0)
+              error($sformatf("link %0d: %0d credits for tag %03h of closing entry %0d", l,
+                              credit[l][t], t, e));
+          end
+          2'b00: begin
+            pc_state[l][e] = P_CLOSED;
+          end
+          default: begin
+            error($sformatf("link %0d: CONN %0d reads %04h, both OPEN and CLOSING", l, e, value));
+          end
+        endcase
+      end
+
+      // a credit for a tag that reads back closed was never owed
+      for (int tag = 0; tag < CONFIG_TAG; tag++)
+        if (credit[l][tag] != 0 && !tag_open[l][tag])
+          error($sformatf("link %0d: %0d credits for tag %03h, which reads back closed", l,
+                          credit[l][tag], tag));
+      relearn[l] = 1'b0;
+      $display("%0.0f ns partner %0d read back %0d entries, %0d open", $realtime, l, ENTRIES,
+               open_entries);
+    endtask
+
+    // Partner l resets with its own open in flight, then with its own EOC in
+    // flight, and takes its entries back from the CONN registers
+    static task automatic partner_own_reset(input int l, input int e, input int d);
+      logic [31:0] response;
+      int result;
+      int tag;
+      int value;
+      int status;
+      tag = tag_for(l, e, 5);
+      mode[l] = M_OFF;
+      for (int k = 0; k < ENTRIES; k++)
+        pc_enable[l][k] = 1'b0;
+      cycles(20);
+
+      // open request taken whole, response sent after partner_up rises
+      $display("%0.0f ns partner %0d resets with its open of entry %0d in flight", $realtime, l, e);
+      open_post(l, e, tag, d);
+      down_in_request[l] = 1'b1;
+      down_cycles[l] = 12;
+      down_request[l] = 1'b1;
+      partner_reset_forgetting(l, "with its open in flight");
+      down_in_request[l] = 1'b0;
+      cfg_wait(l, response, result);
+      if (result != 0 || response != request(1, l, e, 16'h8000 | (d << 10) | tag))
+        error($sformatf("link %0d: open in flight over a partner reset ended %0d with %08h", l,
+                        result, response));
+      partner_relearn(l);
+      if (pc_state[l][e] != P_OPEN || pc_tag[l][e] != tag || pc_dest[l][e] != d)
+        error($sformatf("link %0d: entry %0d not read back open with tag %03h toward %0d", l, e,
+                        tag, d));
+
+      // the entry taken over carries traffic, then closes and opens again
+      pc_enable[l][e] = 1'b1;
+      pc_remaining[l][e] = 20;
+      mode[l] = M_FULL;
+      for (int i = 0; i < 1000 && conn_recv[l][tag] != 20; i++)
+        cycles(1);
+      if (conn_recv[l][tag] != 20)
+        error($sformatf("link %0d: entry taken over carried %0d of 20 packets", l,
+                        conn_recv[l][tag]));
+      pool_close(l, e);
+      open_entry(l, e, tag, d, status);
+      if (status != 0)
+        error($sformatf("link %0d: second open of tag %03h gave status %0d", l, tag, status));
+
+      // EOC taken whole behind packets that a withheld output keeps queued
+      $display("%0.0f ns partner %0d resets with its EOC on entry %0d in flight", $realtime, l, e);
+      withhold[d] = 1'b1;
+      pc_enable[l][e] = 1'b1;
+      pc_remaining[l][e] = 4;
+      for (int i = 0; i < 500 && conn_sent[l][tag] != 4; i++)
+        cycles(1);
+      pc_close[l][e] = 1'b1;
+      for (int i = 0; i < 200 && pc_state[l][e] != P_CLOSING; i++)
+        cycles(1);
+      down_after_word1[l] = 1'b1;
+      down_cycles[l] = 12;
+      down_request[l] = 1'b1;
+      partner_reset_forgetting(l, "with its EOC in flight");
+      down_after_word1[l] = 1'b0;
+      if (!conn_eoc_sent[l][tag])
+        error($sformatf("link %0d: EOC on tag %03h not sent before the partner reset", l, tag));
+      partner_relearn(l);
+      if (pc_state[l][e] != P_CLOSING || pc_tag[l][e] != tag)
+        error($sformatf("link %0d: entry %0d not read back closing with tag %03h", l, e, tag));
+
+      // the EOC leaves once the output runs again, and the tag opens again
+      withhold[d] = 1'b0;
+      for (int i = 0; i < 2000 && pc_state[l][e] != P_CLOSED; i++)
+        cycles(1);
+      if (pc_state[l][e] != P_CLOSED)
+        error($sformatf("link %0d: closing entry %0d taken over never closed", l, e));
+      reg_read(l, l, e, value);
+      if (value[15:14] != 2'b00)
+        error($sformatf("link %0d: CONN %0d reads %04h after its EOC left", l, e, value));
+      open_entry(l, e, tag, d, status);
+      if (status != 0)
+        error($sformatf("link %0d: open of tag %03h after the closing entry gave status %0d", l,
+                        tag, status));
+      $display("%0.0f ns partner %0d: tag %03h opened again after both resets", $realtime, l, tag);
     endtask
 
     // Tag of entry e in the pool run: bit 4 clear, distinct top bits
