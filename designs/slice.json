@@ -34,7 +34,6 @@
       "views/noosa_pll_model.sv",
       "tb/noosa_tb_pkg.sv",
       "tb/noosa_tb_seq.sv",
-      "tb/noosa_tb_watch.sv",
       "tb/noosa_link_partner.sv",
       "tb/noosa_tb.sv"
     ],

@@ -165,6 +165,22 @@ module noosa_tb;
     always @(negedge tx_valid[n])
       fall_check(n, "tx_valid");
 
+    // Count falling edges of link_clk from the fall of up until the credit
+    // tag register, which port_en does not gate, is seen cleared by the reset
+    int down_edges = 0;
+    logic [9:0] tag_before = '0;
+
+    always @(negedge link_clk[n]) begin
+      if (up[n] === 1'b1)
+        down_edges = 0;
+      else
+        down_edges++;
+      if (up[n] !== 1'b1 && tag_before != 10'd0 && rx_credit_tag[n] === 10'd0 &&
+          reset_lead[n] < 0)
+        reset_lead[n] = down_edges - 1;
+      tag_before = rx_credit_tag[n];
+    end
+
     always @(negedge rx_credit[n])
       fall_check(n, "rx_credit");
 

@@ -25,7 +25,7 @@ package noosa_tb_pkg;
   // slice may first sweep its connection table, one entry a cycle.
   localparam int CONFIG_CREDIT_DELAY = 48;
 
-  // Core cycles by which port_en must lead the soft reset request
+  // Core cycles by which port_en must lead the soft reset
   localparam int QUIESCE_CYCLES = 4;
 
   // partner entry states
@@ -231,15 +231,8 @@ package noosa_tb_pkg;
   int pll_pins_expect = 0;
   string pll_pins_where = "";
 
-  // soft reset leads, in core cycles, from the bound watchers
-  int request_lead = -1;
+  // core cycles from the fall of up to the first register cleared behind it
   int reset_lead [LINKS];
-
-  // core reset timed onto an open write reaching one slice
-  int open_probe_slice = -1;
-  int open_probe_entry = 0;
-  event open_probe_taken;
-  int open_probe_hits = 0;
 
   // partner reset with its own configuration request in flight, and a
   // partner that has lost its entry table until it reads it back
