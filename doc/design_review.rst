@@ -193,8 +193,19 @@ Second review of the plan
        later.
      - ``reset_soft`` (soft reset idle and in mid-traffic, ``up``,
        ``rx_credit`` and ``tx_valid`` must fall at a ``link<n>_clk`` rising
-       edge, partner model checks every handshake). The 4-cycle lead of
-       ``port_en`` over the reset request is not measured.
+       edge, partner model checks every handshake). After each soft reset
+       the run counts the core cycles from the fall of ``up`` to the edge at
+       which the core reset clears ``rx_credit_tag``, which ``port_en`` does
+       not gate, on every link that held a non-zero tag, and fails below 4.
+       It measures at least 25, 28 and 31 cycles with the 10 ns reference
+       clock and 8 with the 1.111 ns one of the slice's runs (run
+       013-review-bench). The 4-cycle lead over the request itself is not
+       visible at any port, and it is still not measured: a watcher bound
+       to the clock and reset unit saw 4, but the sign-off command's
+       ``design`` check fails a bind into the design, so it is not in the
+       bench. With the quiesce shortened to 3 cycles
+       (tests/faults/short_quiesce.patch) the port count is unchanged at
+       10 ns and falls to 7 at 1.111 ns, so that fault is not caught.
    * - S4
      - A write that meets a read on the same bank pair was moved to a new
        buffer in the other pair, but the queue's last link entry already
@@ -282,7 +293,8 @@ Points found while the specification was written
 These points were found by reasoning while the specification was written.
 P1 to P5 and P7 are settled by the RTL as built, and the specification now
 states its behaviour. P6 is settled by a rule of the specification that no
-model run covers.
+model run covers. The ``partner`` run works the rule through for the bench's
+partner model.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +335,12 @@ model run covers.
        0.
      - ``config`` (a write with [15] = 0 is not answered as a bad
        request), ``pool`` (a write beyond the table is answered OK and the
-       entry reads 0). No bench run yet reads ``SOFT_RESET``.
+       entry reads 0). ``reset_soft`` reads ``SOFT_RESET`` from every link
+       after power-on and after each soft reset, and from the seven other
+       links while each soft reset goes in. Every read must give 0 with
+       status OK, or be lost to the reset when it still waits in the
+       configuration unit (1 answered and 6 lost at the idle soft reset,
+       run 013-review-bench).
    * - P4
      - After a soft reset or a loss of lock, ``PLL_CTRL`` can read 0x0009
        while the reference-domain registers still hold the value written
@@ -352,7 +369,21 @@ model run covers.
      - After its own reset the partner reads back every ``CONN`` register
        and treats an entry that is OPEN or CLOSING as its own open or
        closing tag.
-     - no bench run yet, and no model run covers it
+     - ``partner``: partner 0 resets right after word 1 of its open of
+       entry 9 (for 40 cycles, so the response waits in the egress), then
+       right after word 1 of the EOC that closes it, and each time forgets
+       its entry table. It keeps the credits that arrive
+       until it has read back all 32 ``CONN`` registers. After the first
+       reset the response (status OK) comes before the configuration
+       credit, entry 9 reads OPEN and is taken over, carries 20 packets,
+       closes and opens again with the same tag. After the second, with the
+       EOC kept queued behind packets to a withheld output, entry 9 reads
+       CLOSING, no credit for its tag arrives, and once the output runs the
+       entry closes and the tag opens again. An egress that drops a held
+       response while ``partner_up`` is low
+       (tests/faults/response_lost_on_partner_reset.patch, not a sign-off
+       fault) fails the run with no response to the open. No model run
+       covers it.
    * - P7
      - What a ``CONN`` read returns for a CLOSED entry was not fixed.
      - minor
@@ -520,8 +551,37 @@ reason. The level and the line of RTL name each one.
        fail the bench on these assertions at both levels. The sign-off command
        draws its mutants from the RTL with the assertions removed, so all three still
        survive (top, 28 of 30 and 19 of 20). The search bit fault was caught
-       only in ``uniform`` and only in slice 5. A check at the ports is
-       still to be written.
+       only in ``uniform`` and only in slice 5.
+
+       Worked case at the ports. The decode mutant (bit 63 of one pair)
+       loses its buffer at the first take from the pair, the search bit
+       mutant (buffer 96 of pair 1) hides one buffer while buffer 97 is
+       taken, and the node mutant (buffers 138 and 139 of pair 1) hides two
+       for good. Call the hidden count h.
+
+       1. An entry holds its tail and its queued packets, or nothing when
+          CLOSED, so it holds at most its term of the promised sum (2 with
+          nothing held, else held + 1).
+       2. A lend needs the sum two cycles old to be at most 507. Each lend
+          adds at most 1 and comes at most once a cycle, so the true sum is
+          at most 510, and so is the number of buffers held.
+       3. Before an arrival its own lent credit is still in the sum, so at
+          most 509 buffers are held and ``FREE`` - h >= 3 - h buffers are
+          free. For h <= 2 at least one of them is a spare, which the
+          arrival takes.
+       4. At an open the entry is CLOSED and counts 2, so at most 508 are
+          held and the bitmap holds ``FREE`` - 2 - h >= 2 - h buffers
+          beside the two spares. For h = 1 the open finds its tail at once.
+       5. Which buffer is used is seen at no port, and ``FREE`` is a
+          counter that no mutant touches.
+
+       So no port can see the decode and search bit mutants. The node
+       mutant leaves the bitmap empty at an open when the true sum stands
+       at 510 with every lent credit spent, and the open then waits for a
+       dequeue. With the output still withheld the new entry would get no
+       credit, which a port can see. ``pool`` reaches ``FREE`` 3 or 4 at
+       its opens, but it releases the withheld output while the open is
+       answered, so it does not reach the case. That test is not written.
    * - slice
      - ``noosa_qm.sv`` (connection table): the reset term of the
        destination write of entry 15 stuck at 1
@@ -543,9 +603,18 @@ reason. The level and the line of RTL name each one.
        left without reset, ``reset_pin`` fails (``CONN`` 17 reads 0x1000).
        The drawn mutant survives these reads (release record, slice
        mutants, and ``reset_pin`` run alone with it: entries 0 to 31 read
-       0). The test still to write times a core reset onto the cycle in
-       which an open write to ``CONN`` 15 reaches the slice, and reads the
-       entry afterwards.
+       0). ``reset_pin`` now also drops ``rst_n`` so that slice 0 first
+       samples its reset on the edge that takes an open of ``CONN`` 15
+       toward output 7, and then reads the entry back as 0. A watcher on
+       the slice's ports, kept out of the bench, saw the reset land on that
+       edge at reference periods of 7, 10 and 13 ns. The mutant still
+       survives it (run 013-review-bench), and no port can see it. The
+       slice's ``rst_n`` comes from a register behind the two-flop core
+       reset synchronizer, so it is low for at least two edges. The
+       configuration unit is reset at the first of them, so ``cfg_sel`` is
+       low at the second, and that edge clears the destination that the
+       mutant wrote. A bench of the top cannot make a reset one edge long,
+       and the bench may not drive the slice's ``rst_n``.
    * - slice
      - ``noosa_qm.sv`` (connection state): an open that checks the state of
        entry i^1 in place of entry i while its tail buffer is allocated

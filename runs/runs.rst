@@ -228,3 +228,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 10 edges over the adjusted capacity, all with free tracks
      - 0 (3 draws, at least 721 of 1,798 windows)
      - 574.9 x 308.6 um die
+   * - 013-review-bench
+     - bench cases for review rows P3, S3 and P6 and slice mutant 30 (design, bench and slice mutants passed)
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - unchanged

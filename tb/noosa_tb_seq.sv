@@ -1454,11 +1454,11 @@ package noosa_tb_seq;
         pc_enable[l][k] = 1'b0;
       cycles(20);
 
-      // open request taken whole, response sent after partner_up rises
+      // open request taken whole, response held in the egress until partner_up rises
       $display("%0.0f ns partner %0d resets with its open of entry %0d in flight", $realtime, l, e);
       open_post(l, e, tag, d);
       down_in_request[l] = 1'b1;
-      down_cycles[l] = 12;
+      down_cycles[l] = 40;
       down_request[l] = 1'b1;
       partner_reset_forgetting(l, "with its open in flight");
       down_in_request[l] = 1'b0;
