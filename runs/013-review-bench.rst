@@ -26,16 +26,16 @@ on the edge of the open each time.
 Runs
 ====
 
-``signoff run signoff/slice.toml --only mutants -j 4``, then ``--only
-design,bench -j 4`` at both levels, on the bench of commit ce2e678 (the
-bench runs after its last change, the 40-cycle partner reset of the open
-case)::
+``signoff run signoff/slice.toml --only mutants -j 4`` on the bench of
+commit ce2e678, then ``--only design,bench -j 4`` at both levels on commit
+ca5710c, whose only bench change since is the 40-cycle partner reset of the
+open case in ``partner``::
 
   PASS  mutants      2 of 2 items passed, 318 s
-  PASS  design       14 of 14 items passed, 30 s      (slice)
+  PASS  design       14 of 14 items passed, 32 s      (slice)
   PASS  bench        15 of 15 items passed, 88 s      (slice)
-  PASS  design       14 of 14 items passed, 56 s      (top)
-  PASS  bench        16 of 16 items passed, 119 s     (top)
+  PASS  design       14 of 14 items passed, 55 s      (top)
+  PASS  bench        16 of 16 items passed, 111 s     (top)
 
 .. list-table::
    :header-rows: 1
@@ -49,13 +49,13 @@ case)::
      - 26 of 30 and 20 of 20; mutant 30 survives
    * - simulated time of ``reset_pin``, ``reset_soft``, ``partner`` (top)
      - 10.04, 7.46, 6.73 us
-     - 10.10, 7.73, 8.01 us
+     - 10.10, 7.73, 8.04 us
    * - bench simulation, twelve runs (top)
      - 30.2 s
-     - 32.1 s
+     - 31.9 s
    * - bench simulation, twelve runs (slice)
      - not run
-     - 29.9 s
+     - 28.2 s
    * - lead of ``up`` over the core reset, least of 8 links
      - not measured
      - 25, 28, 31 cycles (top); 8 (slice)
