@@ -252,3 +252,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - not run
      - 16,188 die, frozen; 110 cells added, 102 removed
+   * - 015-review-bench
+     - bench cases for review rows P3, S3 and P6 and slice mutant 30 (design, bench and slice mutants passed)
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - unchanged
