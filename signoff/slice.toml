@@ -112,3 +112,9 @@ fails = "bench"
 name = "search_bit_stuck"
 patch = "tests/faults/search_bit_stuck.patch"
 fails = "bench"
+
+# A partner reset with its own open in flight (design review, P6)
+[[fault]]
+name = "response_lost_on_partner_reset"
+patch = "tests/faults/response_lost_on_partner_reset.patch"
+fails = "bench"

@@ -172,3 +172,9 @@ mode = "func"
 sources.VDD = [["M9", 11.08, 14.0], ["M9", 11.08, 20.0], ["M9", 11.08, 26.0], ["M9", 11.08, 54.0], ["M9", 11.08, 60.0], ["M9", 11.08, 66.0], ["M9", 11.08, 94.0], ["M9", 11.08, 100.0], ["M9", 11.08, 106.0], ["M9", 11.08, 214.0], ["M9", 11.08, 220.0], ["M9", 11.08, 226.0], ["M9", 11.08, 254.0], ["M9", 11.08, 260.0], ["M9", 11.08, 266.0], ["M9", 11.08, 294.0], ["M9", 11.08, 300.0], ["M9", 11.08, 306.0], ["M9", 51.08, 14.0], ["M9", 51.08, 20.0], ["M9", 51.08, 26.0], ["M9", 51.08, 54.0], ["M9", 51.08, 60.0], ["M9", 51.08, 66.0], ["M9", 51.08, 94.0], ["M9", 51.08, 100.0], ["M9", 51.08, 106.0], ["M9", 51.08, 214.0], ["M9", 51.08, 220.0], ["M9", 51.08, 226.0], ["M9", 51.08, 254.0], ["M9", 51.08, 260.0], ["M9", 51.08, 266.0], ["M9", 51.08, 294.0], ["M9", 51.08, 300.0], ["M9", 51.08, 306.0], ["M9", 91.08, 14.0], ["M9", 91.08, 20.0], ["M9", 91.08, 26.0], ["M9", 91.08, 54.0], ["M9", 91.08, 60.0], ["M9", 91.08, 66.0], ["M9", 91.08, 94.0], ["M9", 91.08, 100.0], ["M9", 91.08, 106.0], ["M9", 91.08, 134.0], ["M9", 91.08, 140.0], ["M9", 91.08, 146.0], ["M9", 91.08, 174.0], ["M9", 91.08, 180.0], ["M9", 91.08, 186.0], ["M9", 91.08, 214.0], ["M9", 91.08, 220.0], ["M9", 91.08, 226.0], ["M9", 91.08, 254.0], ["M9", 91.08, 260.0], ["M9", 91.08, 266.0], ["M9", 91.08, 294.0], ["M9", 91.08, 300.0], ["M9", 91.08, 306.0], ["M9", 131.08, 14.0], ["M9", 131.08, 20.0], ["M9", 131.08, 26.0], ["M9", 131.08, 54.0], ["M9", 131.08, 60.0], ["M9", 131.08, 66.0], ["M9", 131.08, 94.0], ["M9", 131.08, 100.0], ["M9", 131.08, 106.0], ["M9", 131.08, 134.0], ["M9", 131.08, 140.0], ["M9", 131.08, 146.0], ["M9", 131.08, 174.0], ["M9", 131.08, 180.0], ["M9", 131.08, 186.0], ["M9", 131.08, 214.0], ["M9", 131.08, 220.0], ["M9", 131.08, 226.0], ["M9", 131.08, 254.0], ["M9", 131.08, 260.0], ["M9", 131.08, 266.0], ["M9", 131.08, 294.0], ["M9", 131.08, 300.0], ["M9", 131.08, 306.0], ["M9", 171.08, 14.0], ["M9", 171.08, 20.0], ["M9", 171.08, 26.0], ["M9", 171.08, 54.0], ["M9", 171.08, 60.0], ["M9", 171.08, 66.0], ["M9", 171.08, 94.0], ["M9", 171.08, 100.0], ["M9", 171.08, 106.0], ["M9", 171.08, 134.0], ["M9", 171.08, 140.0], ["M9", 171.08, 146.0], ["M9", 171.08, 174.0], ["M9", 171.08, 180.0], ["M9", 171.08, 186.0], ["M9", 171.08, 214.0], ["M9", 171.08, 220.0], ["M9", 171.08, 226.0], ["M9", 171.08, 254.0], ["M9", 171.08, 260.0], ["M9", 171.08, 266.0], ["M9", 171.08, 294.0], ["M9", 171.08, 300.0], ["M9", 171.08, 306.0], ["M9", 211.08, 14.0], ["M9", 211.08, 20.0], ["M9", 211.08, 26.0], ["M9", 211.08, 54.0], ["M9", 211.08, 60.0], ["M9", 211.08, 66.0], ["M9", 211.08, 94.0], ["M9", 211.08, 100.0], ["M9", 211.08, 106.0], ["M9", 211.08, 134.0], ["M9", 211.08, 140.0], ["M9", 211.08, 146.0], ["M9", 211.08, 174.0], ["M9", 211.08, 180.0], ["M9", 211.08, 186.0], ["M9", 211.08, 214.0], ["M9", 211.08, 220.0], ["M9", 211.08, 226.0], ["M9", 211.08, 254.0], ["M9", 211.08, 260.0], ["M9", 211.08, 266.0], ["M9", 211.08, 294.0], ["M9", 211.08, 300.0], ["M9", 211.08, 306.0], ["M9", 251.08, 14.0], ["M9", 251.08, 20.0], ["M9", 251.08, 26.0], ["M9", 251.08, 54.0], ["M9", 251.08, 60.0], ["M9", 251.08, 66.0], ["M9", 251.08, 94.0], ["M9", 251.08, 100.0], ["M9", 251.08, 106.0], ["M9", 251.08, 134.0], ["M9", 251.08, 140.0], ["M9", 251.08, 146.0], ["M9", 251.08, 174.0], ["M9", 251.08, 180.0], ["M9", 251.08, 186.0], ["M9", 251.08, 214.0], ["M9", 251.08, 220.0], ["M9", 251.08, 226.0], ["M9", 251.08, 254.0], ["M9", 251.08, 260.0], ["M9", 251.08, 266.0], ["M9", 251.08, 294.0], ["M9", 251.08, 300.0], ["M9", 251.08, 306.0], ["M9", 291.08, 14.0], ["M9", 291.08, 20.0], ["M9", 291.08, 26.0], ["M9", 291.08, 54.0], ["M9", 291.08, 60.0], ["M9", 291.08, 66.0], ["M9", 291.08, 94.0], ["M9", 291.08, 100.0], ["M9", 291.08, 106.0], ["M9", 291.08, 134.0], ["M9", 291.08, 140.0], ["M9", 291.08, 146.0], ["M9", 291.08, 174.0], ["M9", 291.08, 180.0], ["M9", 291.08, 186.0], ["M9", 291.08, 214.0], ["M9", 291.08, 220.0], ["M9", 291.08, 226.0], ["M9", 291.08, 254.0], ["M9", 291.08, 260.0], ["M9", 291.08, 266.0], ["M9", 291.08, 294.0], ["M9", 291.08, 300.0], ["M9", 291.08, 306.0], ["M9", 331.08, 14.0], ["M9", 331.08, 20.0], ["M9", 331.08, 26.0], ["M9", 331.08, 54.0], ["M9", 331.08, 60.0], ["M9", 331.08, 66.0], ["M9", 331.08, 94.0], ["M9", 331.08, 100.0], ["M9", 331.08, 106.0], ["M9", 331.08, 134.0], ["M9", 331.08, 140.0], ["M9", 331.08, 146.0], ["M9", 331.08, 174.0], ["M9", 331.08, 180.0], ["M9", 331.08, 186.0], ["M9", 331.08, 214.0], ["M9", 331.08, 220.0], ["M9", 331.08, 226.0], ["M9", 331.08, 254.0], ["M9", 331.08, 260.0], ["M9", 331.08, 266.0], ["M9", 331.08, 294.0], ["M9", 331.08, 300.0], ["M9", 331.08, 306.0], ["M9", 371.08, 14.0], ["M9", 371.08, 20.0], ["M9", 371.08, 26.0], ["M9", 371.08, 54.0], ["M9", 371.08, 60.0], ["M9", 371.08, 66.0], ["M9", 371.08, 94.0], ["M9", 371.08, 100.0], ["M9", 371.08, 106.0], ["M9", 371.08, 134.0], ["M9", 371.08, 140.0], ["M9", 371.08, 146.0], ["M9", 371.08, 174.0], ["M9", 371.08, 180.0], ["M9", 371.08, 186.0], ["M9", 371.08, 214.0], ["M9", 371.08, 220.0], ["M9", 371.08, 226.0], ["M9", 371.08, 254.0], ["M9", 371.08, 260.0], ["M9", 371.08, 266.0], ["M9", 371.08, 294.0], ["M9", 371.08, 300.0], ["M9", 371.08, 306.0], ["M9", 411.08, 14.0], ["M9", 411.08, 20.0], ["M9", 411.08, 26.0], ["M9", 411.08, 54.0], ["M9", 411.08, 60.0], ["M9", 411.08, 66.0], ["M9", 411.08, 94.0], ["M9", 411.08, 100.0], ["M9", 411.08, 106.0], ["M9", 411.08, 134.0], ["M9", 411.08, 140.0], ["M9", 411.08, 146.0], ["M9", 411.08, 174.0], ["M9", 411.08, 180.0], ["M9", 411.08, 186.0], ["M9", 411.08, 214.0], ["M9", 411.08, 220.0], ["M9", 411.08, 226.0], ["M9", 411.08, 254.0], ["M9", 411.08, 260.0], ["M9", 411.08, 266.0], ["M9", 411.08, 294.0], ["M9", 411.08, 300.0], ["M9", 411.08, 306.0], ["M9", 451.08, 14.0], ["M9", 451.08, 20.0], ["M9", 451.08, 26.0], ["M9", 451.08, 54.0], ["M9", 451.08, 60.0], ["M9", 451.08, 66.0], ["M9", 451.08, 94.0], ["M9", 451.08, 100.0], ["M9", 451.08, 106.0], ["M9", 451.08, 134.0], ["M9", 451.08, 140.0], ["M9", 451.08, 146.0], ["M9", 451.08, 174.0], ["M9", 451.08, 180.0], ["M9", 451.08, 186.0], ["M9", 451.08, 214.0], ["M9", 451.08, 220.0], ["M9", 451.08, 226.0], ["M9", 451.08, 254.0], ["M9", 451.08, 260.0], ["M9", 451.08, 266.0], ["M9", 451.08, 294.0], ["M9", 451.08, 300.0], ["M9", 451.08, 306.0], ["M9", 491.08, 14.0], ["M9", 491.08, 20.0], ["M9", 491.08, 26.0], ["M9", 491.08, 54.0], ["M9", 491.08, 60.0], ["M9", 491.08, 66.0], ["M9", 491.08, 94.0], ["M9", 491.08, 100.0], ["M9", 491.08, 106.0], ["M9", 491.08, 134.0], ["M9", 491.08, 140.0], ["M9", 491.08, 146.0], ["M9", 491.08, 174.0], ["M9", 491.08, 180.0], ["M9", 491.08, 186.0], ["M9", 491.08, 214.0], ["M9", 491.08, 220.0], ["M9", 491.08, 226.0], ["M9", 491.08, 254.0], ["M9", 491.08, 260.0], ["M9", 491.08, 266.0], ["M9", 491.08, 294.0], ["M9", 491.08, 300.0], ["M9", 491.08, 306.0], ["M9", 531.08, 14.0], ["M9", 531.08, 20.0], ["M9", 531.08, 26.0], ["M9", 531.08, 54.0], ["M9", 531.08, 60.0], ["M9", 531.08, 66.0], ["M9", 531.08, 94.0], ["M9", 531.08, 100.0], ["M9", 531.08, 106.0], ["M9", 531.08, 134.0], ["M9", 531.08, 140.0], ["M9", 531.08, 146.0], ["M9", 531.08, 174.0], ["M9", 531.08, 180.0], ["M9", 531.08, 186.0], ["M9", 531.08, 214.0], ["M9", 531.08, 220.0], ["M9", 531.08, 226.0], ["M9", 531.08, 254.0], ["M9", 531.08, 260.0], ["M9", 531.08, 266.0], ["M9", 531.08, 294.0], ["M9", 531.08, 300.0], ["M9", 531.08, 306.0], ["M9", 571.08, 14.0], ["M9", 571.08, 20.0], ["M9", 571.08, 26.0], ["M9", 571.08, 54.0], ["M9", 571.08, 60.0], ["M9", 571.08, 66.0], ["M9", 571.08, 94.0], ["M9", 571.08, 100.0], ["M9", 571.08, 106.0], ["M9", 571.08, 134.0], ["M9", 571.08, 140.0], ["M9", 571.08, 146.0], ["M9", 571.08, 174.0], ["M9", 571.08, 180.0], ["M9", 571.08, 186.0], ["M9", 571.08, 214.0], ["M9", 571.08, 220.0], ["M9", 571.08, 226.0], ["M9", 571.08, 254.0], ["M9", 571.08, 260.0], ["M9", 571.08, 266.0], ["M9", 571.08, 294.0], ["M9", 571.08, 300.0], ["M9", 571.08, 306.0]]
 sources.VSS = [["M9", 2.1, 114.0], ["M9", 2.1, 120.0], ["M9", 2.1, 126.0], ["M9", 2.1, 154.0], ["M9", 2.1, 160.0], ["M9", 2.1, 166.0], ["M9", 31.08, 34.0], ["M9", 31.08, 40.0], ["M9", 31.08, 46.0], ["M9", 31.08, 74.0], ["M9", 31.08, 80.0], ["M9", 31.08, 86.0], ["M9", 31.08, 234.0], ["M9", 31.08, 240.0], ["M9", 31.08, 246.0], ["M9", 31.08, 274.0], ["M9", 31.08, 280.0], ["M9", 31.08, 286.0], ["M9", 71.08, 34.0], ["M9", 71.08, 40.0], ["M9", 71.08, 46.0], ["M9", 71.08, 74.0], ["M9", 71.08, 80.0], ["M9", 71.08, 86.0], ["M9", 71.08, 114.0], ["M9", 71.08, 120.0], ["M9", 71.08, 126.0], ["M9", 71.08, 154.0], ["M9", 71.08, 160.0], ["M9", 71.08, 166.0], ["M9", 71.08, 194.0], ["M9", 71.08, 200.0], ["M9", 71.08, 206.0], ["M9", 71.08, 234.0], ["M9", 71.08, 240.0], ["M9", 71.08, 246.0], ["M9", 71.08, 274.0], ["M9", 71.08, 280.0], ["M9", 71.08, 286.0], ["M9", 111.08, 34.0], ["M9", 111.08, 40.0], ["M9", 111.08, 46.0], ["M9", 111.08, 74.0], ["M9", 111.08, 80.0], ["M9", 111.08, 86.0], ["M9", 111.08, 114.0], ["M9", 111.08, 120.0], ["M9", 111.08, 126.0], ["M9", 111.08, 154.0], ["M9", 111.08, 160.0], ["M9", 111.08, 166.0], ["M9", 111.08, 194.0], ["M9", 111.08, 200.0], ["M9", 111.08, 206.0], ["M9", 111.08, 234.0], ["M9", 111.08, 240.0], ["M9", 111.08, 246.0], ["M9", 111.08, 274.0], ["M9", 111.08, 280.0], ["M9", 111.08, 286.0], ["M9", 151.08, 34.0], ["M9", 151.08, 40.0], ["M9", 151.08, 46.0], ["M9", 151.08, 74.0], ["M9", 151.08, 80.0], ["M9", 151.08, 86.0], ["M9", 151.08, 114.0], ["M9", 151.08, 120.0], ["M9", 151.08, 126.0], ["M9", 151.08, 154.0], ["M9", 151.08, 160.0], ["M9", 151.08, 166.0], ["M9", 151.08, 194.0], ["M9", 151.08, 200.0], ["M9", 151.08, 206.0], ["M9", 151.08, 234.0], ["M9", 151.08, 240.0], ["M9", 151.08, 246.0], ["M9", 151.08, 274.0], ["M9", 151.08, 280.0], ["M9", 151.08, 286.0], ["M9", 191.08, 34.0], ["M9", 191.08, 40.0], ["M9", 191.08, 46.0], ["M9", 191.08, 74.0], ["M9", 191.08, 80.0], ["M9", 191.08, 86.0], ["M9", 191.08, 114.0], ["M9", 191.08, 120.0], ["M9", 191.08, 126.0], ["M9", 191.08, 154.0], ["M9", 191.08, 160.0], ["M9", 191.08, 166.0], ["M9", 191.08, 194.0], ["M9", 191.08, 200.0], ["M9", 191.08, 206.0], ["M9", 191.08, 234.0], ["M9", 191.08, 240.0], ["M9", 191.08, 246.0], ["M9", 191.08, 274.0], ["M9", 191.08, 280.0], ["M9", 191.08, 286.0], ["M9", 231.08, 34.0], ["M9", 231.08, 40.0], ["M9", 231.08, 46.0], ["M9", 231.08, 74.0], ["M9", 231.08, 80.0], ["M9", 231.08, 86.0], ["M9", 231.08, 114.0], ["M9", 231.08, 120.0], ["M9", 231.08, 126.0], ["M9", 231.08, 154.0], ["M9", 231.08, 160.0], ["M9", 231.08, 166.0], ["M9", 231.08, 194.0], ["M9", 231.08, 200.0], ["M9", 231.08, 206.0], ["M9", 231.08, 234.0], ["M9", 231.08, 240.0], ["M9", 231.08, 246.0], ["M9", 231.08, 274.0], ["M9", 231.08, 280.0], ["M9", 231.08, 286.0], ["M9", 271.08, 34.0], ["M9", 271.08, 40.0], ["M9", 271.08, 46.0], ["M9", 271.08, 74.0], ["M9", 271.08, 80.0], ["M9", 271.08, 86.0], ["M9", 271.08, 114.0], ["M9", 271.08, 120.0], ["M9", 271.08, 126.0], ["M9", 271.08, 154.0], ["M9", 271.08, 160.0], ["M9", 271.08, 166.0], ["M9", 271.08, 194.0], ["M9", 271.08, 200.0], ["M9", 271.08, 206.0], ["M9", 271.08, 234.0], ["M9", 271.08, 240.0], ["M9", 271.08, 246.0], ["M9", 271.08, 274.0], ["M9", 271.08, 280.0], ["M9", 271.08, 286.0], ["M9", 311.08, 34.0], ["M9", 311.08, 40.0], ["M9", 311.08, 46.0], ["M9", 311.08, 74.0], ["M9", 311.08, 80.0], ["M9", 311.08, 86.0], ["M9", 311.08, 114.0], ["M9", 311.08, 120.0], ["M9", 311.08, 126.0], ["M9", 311.08, 154.0], ["M9", 311.08, 160.0], ["M9", 311.08, 166.0], ["M9", 311.08, 194.0], ["M9", 311.08, 200.0], ["M9", 311.08, 206.0], ["M9", 311.08, 234.0], ["M9", 311.08, 240.0], ["M9", 311.08, 246.0], ["M9", 311.08, 274.0], ["M9", 311.08, 280.0], ["M9", 311.08, 286.0], ["M9", 351.08, 34.0], ["M9", 351.08, 40.0], ["M9", 351.08, 46.0], ["M9", 351.08, 74.0], ["M9", 351.08, 80.0], ["M9", 351.08, 86.0], ["M9", 351.08, 114.0], ["M9", 351.08, 120.0], ["M9", 351.08, 126.0], ["M9", 351.08, 154.0], ["M9", 351.08, 160.0], ["M9", 351.08, 166.0], ["M9", 351.08, 194.0], ["M9", 351.08, 200.0], ["M9", 351.08, 206.0], ["M9", 351.08, 234.0], ["M9", 351.08, 240.0], ["M9", 351.08, 246.0], ["M9", 351.08, 274.0], ["M9", 351.08, 280.0], ["M9", 351.08, 286.0], ["M9", 391.08, 34.0], ["M9", 391.08, 40.0], ["M9", 391.08, 46.0], ["M9", 391.08, 74.0], ["M9", 391.08, 80.0], ["M9", 391.08, 86.0], ["M9", 391.08, 114.0], ["M9", 391.08, 120.0], ["M9", 391.08, 126.0], ["M9", 391.08, 154.0], ["M9", 391.08, 160.0], ["M9", 391.08, 166.0], ["M9", 391.08, 194.0], ["M9", 391.08, 200.0], ["M9", 391.08, 206.0], ["M9", 391.08, 234.0], ["M9", 391.08, 240.0], ["M9", 391.08, 246.0], ["M9", 391.08, 274.0], ["M9", 391.08, 280.0], ["M9", 391.08, 286.0], ["M9", 431.08, 34.0], ["M9", 431.08, 40.0], ["M9", 431.08, 46.0], ["M9", 431.08, 74.0], ["M9", 431.08, 80.0], ["M9", 431.08, 86.0], ["M9", 431.08, 114.0], ["M9", 431.08, 120.0], ["M9", 431.08, 126.0], ["M9", 431.08, 154.0], ["M9", 431.08, 160.0], ["M9", 431.08, 166.0], ["M9", 431.08, 194.0], ["M9", 431.08, 200.0], ["M9", 431.08, 206.0], ["M9", 431.08, 234.0], ["M9", 431.08, 240.0], ["M9", 431.08, 246.0], ["M9", 431.08, 274.0], ["M9", 431.08, 280.0], ["M9", 431.08, 286.0], ["M9", 471.08, 34.0], ["M9", 471.08, 40.0], ["M9", 471.08, 46.0], ["M9", 471.08, 74.0], ["M9", 471.08, 80.0], ["M9", 471.08, 86.0], ["M9", 471.08, 114.0], ["M9", 471.08, 120.0], ["M9", 471.08, 126.0], ["M9", 471.08, 154.0], ["M9", 471.08, 160.0], ["M9", 471.08, 166.0], ["M9", 471.08, 194.0], ["M9", 471.08, 200.0], ["M9", 471.08, 206.0], ["M9", 471.08, 234.0], ["M9", 471.08, 240.0], ["M9", 471.08, 246.0], ["M9", 471.08, 274.0], ["M9", 471.08, 280.0], ["M9", 471.08, 286.0], ["M9", 511.08, 34.0], ["M9", 511.08, 40.0], ["M9", 511.08, 46.0], ["M9", 511.08, 74.0], ["M9", 511.08, 80.0], ["M9", 511.08, 86.0], ["M9", 511.08, 114.0], ["M9", 511.08, 120.0], ["M9", 511.08, 126.0], ["M9", 511.08, 154.0], ["M9", 511.08, 160.0], ["M9", 511.08, 166.0], ["M9", 511.08, 194.0], ["M9", 511.08, 200.0], ["M9", 511.08, 206.0], ["M9", 511.08, 234.0], ["M9", 511.08, 240.0], ["M9", 511.08, 246.0], ["M9", 511.08, 274.0], ["M9", 511.08, 280.0], ["M9", 511.08, 286.0], ["M9", 551.08, 34.0], ["M9", 551.08, 40.0], ["M9", 551.08, 46.0], ["M9", 551.08, 74.0], ["M9", 551.08, 80.0], ["M9", 551.08, 86.0], ["M9", 551.08, 114.0], ["M9", 551.08, 120.0], ["M9", 551.08, 126.0], ["M9", 551.08, 154.0], ["M9", 551.08, 160.0], ["M9", 551.08, 166.0], ["M9", 551.08, 194.0], ["M9", 551.08, 200.0], ["M9", 551.08, 206.0], ["M9", 551.08, 234.0], ["M9", 551.08, 240.0], ["M9", 551.08, 246.0], ["M9", 551.08, 274.0], ["M9", 551.08, 280.0], ["M9", 551.08, 286.0]]
 sources.VDDPLL = [["M8", 0.5, 133.41], ["M8", 0.5, 141.41], ["M8", 0.5, 149.41], ["M8", 0.5, 157.41], ["M8", 0.5, 165.41], ["M8", 0.5, 173.41]]
+
+# A partner reset with its own open in flight (design review, P6)
+[[fault]]
+name = "response_lost_on_partner_reset"
+patch = "tests/faults/response_lost_on_partner_reset.patch"
+fails = "bench"
