@@ -41,6 +41,19 @@ utilization gave at the freeze, and the top's, with two rows of four slices,
 for the PLL, is 574.938 x 308.610 um (177,432 um2). The locked limits hold
 both as goals.
 
+Release 1.1 is being made as ECO 1 on the released layouts: `BAD` and
+`UNKNOWN` stop at 0xFFFF, and `RX` and `TX` keep wrapping (specification,
+ECO 1: saturating error counters). The change stands in `eco/` as patches of
+the RTL and the testbench, applied to a copy, so `rtl/`, the constraints and
+the flow still rebuild release 1.0. Its sign-off configurations are
+signoff/slice_eco1.toml and signoff/top_eco1.toml. Release 1.1 is not signed
+off: its release run has not been made yet. Run 014-eco1-slice gives the
+ECO stage's first result (110 cells added and 102 removed, no released cell
+moved, setup +17.5 ps and hold +4.3 ps at the slice). The top's frozen check
+cannot run, since the 1.1 top's DEF equals the released one and the sign-off
+command refuses an equal start; that stands in signoff/pending as a tool row,
+with `make eco1-top-compare` in its place.
+
 Known weaknesses are listed in doc/design_review.rst. The surviving mutants
 of both levels' draws are named there with the tests that aim at them.
 
@@ -138,10 +151,19 @@ checkout.
 | `make views-check-fault` | a planted fault in each kind of view, which its read-back must catch |
 | `make model` | the two protocol models (outside CI) |
 | `make xcheck`, `make scan-shift`, `make project-checks` | the four-state reset simulation, the scan shift through all 18 chains, and the layout checks that sign-off does not make |
+| `make eco1-src`, `make eco1-slice eco1-views eco1-top` | ECO 1: the patched copy of the sources in `build/eco1/src`, then the ECO stage on the routed release slice, its views, and the release 1.1 top with the ECO slice merged in |
+| `make eco1-top-compare` | the release 1.1 top's DEF against the released one, and its GDS structure by structure: only the slice's structures may differ |
 | `make sdc-check`, `make sdc-check-fault` | each level's constraints read on its synthesized netlist in every mode, failing on an exception that names a pin at which no path can start; the fault target plants one from `LOCK` |
 
 Each stage of the flow writes its own database under `build/` and is redone
 only when the content of its inputs changes.
+
+To rebuild release 1.0 from this checkout, run `make gds-slice views-slice
+gds-top` and sign it off with `make signoff-slice signoff-top`: the RTL,
+constraints and flow that build it are those of release 1.0, and the one
+constraint removed since (a hold false path from `LOCK` that constrained
+nothing) leaves the top's DEF and database as released (run
+top-11-lock-exceptions).
 
 ## Layout of the repository
 
