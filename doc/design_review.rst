@@ -301,8 +301,13 @@ model run covers.
      - moderate
      - The configuration credit is issued again when a configuration packet
        is dropped as malformed.
-     - ``errors`` sends one and reports whether the credit is reissued,
-       but it does not fail when the credit is not.
+     - ``errors`` sends one on every link, and the link partner fails the
+       run unless the configuration credit comes back 4 cycles after word 1
+       of the packet, the latency given in Noosa-EXP ports and registers,
+       Link protocol. The planted fault ``malformed_config_credit``, in which
+       the ingress reports only well-formed configuration packets to the
+       queue manager, fails ``errors`` on every link in the slice's sign-off
+       (check faults).
    * - P2
      - With ``CONNECTIONS`` = 32 and ``HELD_MAX`` = 24, 20 connections hold 24
        packets each toward a blocked output (500 buffers promised). Twelve

@@ -423,7 +423,12 @@ Credits are issued only while ``up`` and ``partner_up`` are high. The
 configuration credit (tag 0x3FF) has priority. It is issued once after
 ``partner_up`` rises, again each time this slice has sent word 1 of a
 configuration response, and again when a configuration packet is dropped as
-malformed, so each link has at most one configuration packet in flight. The
+malformed, so each link has at most one configuration packet in flight.
+After a malformed configuration packet whose word 1 is driven during
+[k, k+1), the configuration credit is driven during [k+4, k+5). The ingress
+registers word 1 at k+1 and the drop at k+2, the queue manager takes the
+credit back at k+3, and the credit register loads it at k+4, since the
+configuration credit has priority over every other credit. The
 first credit of a newly opened connection comes at the earliest two cycles
 after word 1 of its OK response has been driven on the transmit link, or two
 cycles after its tail buffer is written when the response left first.

@@ -112,3 +112,9 @@ fails = "bench"
 name = "search_bit_stuck"
 patch = "tests/faults/search_bit_stuck.patch"
 fails = "bench"
+
+# The configuration credit after a malformed configuration packet (design review, P1)
+[[fault]]
+name = "malformed_config_credit"
+patch = "tests/faults/malformed_config_credit.patch"
+fails = "bench"

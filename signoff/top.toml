@@ -165,6 +165,12 @@ name = "search_bit_stuck"
 patch = "tests/faults/search_bit_stuck.patch"
 fails = "bench"
 
+# The configuration credit after a malformed configuration packet (design review, P1)
+[[fault]]
+name = "malformed_config_credit"
+patch = "tests/faults/malformed_config_credit.patch"
+fails = "bench"
+
 # Bump feed points, written by flow/top/bumps.py from the power grid's DEF
 # 116 VDD and 97 VSS bumps at a 40 um pitch a rail, 16 um pads
 [power]

@@ -51,6 +51,7 @@ module noosa_link_partner
   bit first_config = 0;
   int credit_now_tag = 0;
   bit word1_last = 0;
+  int reissue_left = 0;
 
   initial begin
     rx_valid = 1'b0;
@@ -72,6 +73,7 @@ module noosa_link_partner
     end
     credit_total[l] = 0;
     config_credit[l] = 0;
+    reissue_left = 0;
   endfunction
 
   // Drop what a partner reset or a slice reset discards
@@ -234,6 +236,7 @@ module noosa_link_partner
       else if (cfg_in_flight[l])
         error($sformatf("link %0d: configuration credit before the response", l));
       config_credit[l] = 1;
+      reissue_left = 0;
       if (first_config && $realtime - link_up_time > CONFIG_CREDIT_DELAY * period_ns[l])
         error($sformatf("link %0d: configuration credit %0.1f ns after the link came up", l,
                         $realtime - link_up_time));
@@ -417,6 +420,7 @@ module noosa_link_partner
         if (pk_kind != 0) begin
           expect_bad[l]++;
           cfg_lost[l]++;
+          reissue_left = CONFIG_REISSUE_DELAY;
           if (cfg_open_entry[l] >= 0)
             pc_state[l][cfg_open_entry[l]] = P_CLOSED;
           cfg_open_entry[l] = -1;
@@ -487,6 +491,14 @@ module noosa_link_partner
         take_credit(int'(rx_credit_tag));
       else if (!up_prev2)
         error($sformatf("link %0d: credit for tag %03h while partner_up low", l, rx_credit_tag));
+    end
+
+    // configuration credit owed for a malformed configuration packet
+    if (reissue_left > 0) begin
+      reissue_left--;
+      if (reissue_left == 0)
+        error($sformatf("link %0d: configuration credit not issued again %0d cycles after a malformed configuration packet",
+                        l, CONFIG_REISSUE_DELAY));
     end
 
     // transmitted words

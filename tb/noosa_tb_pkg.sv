@@ -25,6 +25,10 @@ package noosa_tb_pkg;
   // slice may first sweep its connection table, one entry a cycle.
   localparam int CONFIG_CREDIT_DELAY = 48;
 
+  // Cycles from word 1 of a malformed configuration packet on the link to the
+  // configuration credit issued again (Noosa-EXP ports and registers, Link protocol)
+  localparam int CONFIG_REISSUE_DELAY = 4;
+
   // partner entry states
   localparam int P_CLOSED = 0;
   localparam int P_OPENING = 1;

@@ -843,21 +843,28 @@ package noosa_tb_seq;
         end
       end
 
-      // configuration packet with kind 1
-      $display("%0.0f ns configuration packet with kind 1", $realtime);
-      cfg_post(0, request(2, TOP, T_SCRATCH, 0));
-      cfg_kind[0] = 1;
-      cfg_wait(0, response, result);
-      cycles(100);
-      if (config_credit[0] == 0) begin
-        $display("%0.0f ns malformed configuration packet: credit not reissued, partner reset",
-                 $realtime);
-        down_cycles[0] = 20;
-        down_request[0] = 1'b1;
-        cycles(60);
-      end else begin
-        $display("%0.0f ns malformed configuration packet: credit reissued", $realtime);
+      // configuration packet with kind 1 on every link
+      $display("%0.0f ns configuration packet with kind 1 on every link", $realtime);
+      for (int l = 0; l < LINKS; l++) begin
+        cfg_post(l, request(2, TOP, T_SCRATCH, 0));
+        cfg_kind[l] = 1;
       end
+      for (int l = 0; l < LINKS; l++)
+        cfg_wait(l, response, result);
+      cycles(2 * CONFIG_REISSUE_DELAY);
+      for (int l = 0; l < LINKS; l++) begin
+        if (config_credit[l] != 0) begin
+          $display("%0.0f ns link %0d: configuration credit issued again", $realtime, l);
+          continue;
+        end
+
+        // Bring the credit back with a partner reset, so that the run goes on
+        error($sformatf("link %0d: configuration credit not issued again after a malformed configuration packet",
+                        l));
+        down_cycles[l] = 20;
+        down_request[l] = 1'b1;
+      end
+      cycles(60);
 
       traffic(M_OFF, PICK_ORDER, 0);
       drain(4000);
