@@ -109,3 +109,10 @@ name = "wrapping_error_counters"
 patch = "tests/faults/eco1_wrapping_counters.patch"
 build = "make eco1-src"
 fails = "bench"
+
+# A clearing write that meets an increment, under the ECO bench's counter checks at the slice ports
+[[fault]]
+name = "increment_wins"
+patch = "tests/faults/eco1_increment_wins.patch"
+build = "make eco1-src"
+fails = "bench"
