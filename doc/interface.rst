@@ -575,7 +575,10 @@ Configuration access
 
 The slice holds ``cfg_up_valid`` high with ``cfg_up_data`` until
 ``cfg_up_ack`` pulses. The configuration unit serves one request at a time,
-round robin over the slices.
+round robin over the slices. A configuration packet whose word 1 is driven
+on the receive link during [k, k+1) raises ``cfg_up_valid`` at edge k+2. If
+the configuration unit is idle and no other slice has a request pending, it
+pulses ``cfg_up_ack`` at k+3, and C below is k+5.
 
 .. list-table::
    :header-rows: 1
@@ -662,8 +665,22 @@ no response.
 Slice registers
 ---------------
 
-Registers are 16 bits. Counters wrap at 16 bits, and a write of any value to a
-counter clears it. An unmapped address reads 0 and ignores writes.
+Registers are 16 bits. An unmapped address reads 0 and ignores writes. A
+write of any value to a counter (0x20 to 0x23) clears it. From release 1.1,
+``BAD`` and ``UNKNOWN`` stop at 0xFFFF and hold that value until a write
+clears them, whereas release 1.0 wraps them at 16 bits. ``RX`` and ``TX``
+wrap at 16 bits in both releases.
+
+A packet whose word 1 is driven on the receive link during [k, k+1) is
+counted in ``BAD``, ``UNKNOWN`` and ``RX`` at edge k+3, and a counter write
+with ``cfg_sel`` high during [C, C+1) clears the counter at edge C+1
+(Configuration access). When a clearing write and an increment of the same
+counter fall on one edge, the counter is left at 0 and the event is not
+counted. This holds for the saturating and the wrapping counters alike. A
+write with ``cfg_sel`` high during [k+2, k+3) therefore loses the count of
+that packet. With the configuration unit idle, a counter write request whose
+word 1 is driven during [j, j+1) meets the count of the packet whose word 1
+is driven during [j+3, j+4).
 
 .. list-table::
    :header-rows: 1
