@@ -306,8 +306,8 @@ model run covers.
        of the packet, the latency given in Noosa-EXP ports and registers,
        Link protocol. The planted fault ``malformed_config_credit``, in which
        the ingress reports only well-formed configuration packets to the
-       queue manager, fails ``errors`` on every link in the slice's sign-off
-       (check faults).
+       queue manager, fails ``errors`` on every link at both levels (run
+       013-eco1-bench).
    * - P2
      - With ``CONNECTIONS`` = 32 and ``HELD_MAX`` = 24, 20 connections hold 24
        packets each toward a blocked output (500 buffers promised). Twelve

@@ -228,3 +228,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 10 edges over the adjusted capacity, all with free tracks
      - 0 (3 draws, at least 721 of 1,798 windows)
      - 574.9 x 308.6 um die
+   * - 013-eco1-bench (slice)
+     - bench and faults only: the P1 credit check on the released RTL, and the ECO 1 bench on the patched copy (PARTIAL, every check run passed)
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - unchanged
