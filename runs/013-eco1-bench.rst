@@ -39,6 +39,10 @@ Results
   PASS  faults       5 of 5 items passed, 622 s
   malformed_config_credit pass caught by bench:run/test=errors: BENCH FAIL link 1: configuration
     credit not issued again 4 cycles after a malformed configuration packet
+  signoff/slice.toml --only coverage,mutants
+  PASS  coverage     3 of 3 items passed, 154 s
+  PASS  mutants      2 of 2 items passed, 344 s
+  lines 578 of 578, branches 210 of 210; mutants 26 of 30 and 20 of 20 caught, as in 012-release-1.0
   signoff/top.toml --only faults
   PASS  faults       7 of 7 items passed, 716 s
   malformed_config_credit pass caught by bench:run/test=errors: BENCH FAIL link 1: configuration
@@ -103,7 +107,8 @@ What was not checked
 ====================
 
 The base bench passed at the top level only as the clean run of the top's
-faults check, not in a ``--only design,bench`` run of its own. The ECO bench
+faults check, not in a ``--only design,bench`` run of its own, and the top's
+coverage and mutants were not rerun. The ECO bench
 was run at RTL only. Its gatesim, coverage and mutants checks,
 the top level (there is no top sign-off configuration for ECO 1), and the
 clear of ``TX`` or of a ``BAD`` or ``UNKNOWN`` below 0xFFFF at the edge of
