@@ -260,3 +260,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - not rerun
      - unchanged
+   * - 016-eco1-bench (slice)
+     - bench and faults only: the P1 credit check on the released RTL, and the ECO 1 bench on the patched copy (PARTIAL, every check run passed)
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - unchanged

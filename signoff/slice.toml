@@ -118,3 +118,9 @@ fails = "bench"
 name = "response_lost_on_partner_reset"
 patch = "tests/faults/response_lost_on_partner_reset.patch"
 fails = "bench"
+
+# The configuration credit after a malformed configuration packet (design review, P1)
+[[fault]]
+name = "malformed_config_credit"
+patch = "tests/faults/malformed_config_credit.patch"
+fails = "bench"

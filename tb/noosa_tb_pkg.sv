@@ -28,6 +28,10 @@ package noosa_tb_pkg;
   // Core cycles by which port_en must lead the soft reset
   localparam int QUIESCE_CYCLES = 4;
 
+  // Cycles from word 1 of a malformed configuration packet on the link to the
+  // configuration credit issued again (Noosa-EXP ports and registers, Link protocol)
+  localparam int CONFIG_REISSUE_DELAY = 4;
+
   // partner entry states
   localparam int P_CLOSED = 0;
   localparam int P_OPENING = 1;
