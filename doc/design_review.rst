@@ -664,6 +664,36 @@ make targets and its run records. The findings below are settled in release
      - Severity
      - Fix
      - Test or run
+   * - F1
+     - The ``errors`` run printed whether the configuration credit came back
+       after a malformed configuration packet, and failed in neither case.
+     - moderate
+     - The run now fails without the credit (row P1).
+     - Row P1: ``errors`` at both levels, and the planted fault
+       ``malformed_config_credit`` (run 016-eco1-bench).
+   * - F2
+     - No run read ``SOFT_RESET``, none measured the lead of ``port_en``
+       over the soft reset request, and no run reset a partner with its own
+       open or EOC in flight.
+     - moderate
+     - ``reset_soft`` reads ``SOFT_RESET`` and counts the core cycles from
+       the fall of ``up`` to the core reset. ``partner`` resets partner 0
+       after its open and after its EOC (rows P3, S3 and P6).
+     - Runs ``reset_soft`` and ``partner`` at both levels (run
+       015-review-bench), and the planted fault
+       ``response_lost_on_partner_reset``. The lead over the request itself
+       is still not seen at any port (row S3).
+   * - F3
+     - Surviving mutants: the slice's reset term of entry 15's destination
+       write, and the top's free-list search.
+     - minor
+     - ``reset_pin`` times a pin reset onto the edge at which an open of
+       ``CONN`` 15 reaches the slice. The top's search mutants are worked
+       through in the mutant rows.
+     - Run 015-review-bench: slice mutant 30 still survives and is shown
+       unobservable at the ports. Top mutants 15 and 16 are shown
+       unobservable, and mutant 98 has a case that a port can see (mutant
+       rows below the review table).
    * - F4
      - ``make views`` wrote the typical and fast timing models, the SDC of
        each mode and the netlists with supply pins of both levels, and read
