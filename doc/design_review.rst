@@ -689,11 +689,11 @@ make targets and its run records. The findings below are settled in release
      - minor
      - ``reset_pin`` times a pin reset onto the edge at which an open of
        ``CONN`` 15 reaches the slice. The top's search mutants are worked
-       through in the mutant rows.
+       through in the mutant table.
      - Run 015-review-bench: slice mutant 30 still survives and is shown
        unobservable at the ports. Top mutants 15 and 16 are shown
        unobservable, and mutant 98 has a case that a port can see (mutant
-       rows below the review table).
+       table, section Surviving mutants).
    * - F4
      - ``make views`` wrote the typical and fast timing models, the SDC of
        each mode and the netlists with supply pins of both levels, and read
