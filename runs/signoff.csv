@@ -16,6 +16,23 @@ slice,setup_slack_ns,0.02087
 slice,synth_cells,22206
 slice,timed_endpoints,24454
 slice,wire_length_um,190381
+slice_eco1,bench_latency_cycles,16
+slice_eco1,bench_packets_per_kcycle,500
+slice_eco1,bench_window_end_ns,7180
+slice_eco1,bench_window_start_ns,2736
+slice_eco1,cell_area_um2,4193
+slice_eco1,core_area_um2,15642.3
+slice_eco1,die_area_um2,16188
+slice_eco1,excepted_endpoints,12
+slice_eco1,exceptions,6
+slice_eco1,hold_slack_ns,0.004284
+slice_eco1,max_delays_ns,10.241
+slice_eco1,period_ns,1.111
+slice_eco1,power_mw,34.1263
+slice_eco1,setup_slack_ns,0.017504
+slice_eco1,synth_cells,22211
+slice_eco1,timed_endpoints,24454
+slice_eco1,wire_length_um,192516
 top,bench_latency_cycles,16
 top,bench_packets_per_kcycle,500
 top,bench_window_end_ns,7299
