@@ -89,5 +89,48 @@ What failed on the way
   command refuses a frozen start that equals the final layout ("frozen.start
   is the final layout itself"), so ``top_eco1:frozen`` cannot run.
 
-Not run here: the bench, coverage, mutants, gate-level simulation, faults and
-DRC of ``slice_eco1``.
+Whole sign-off runs
+===================
+
+Once the ECO bench was in (run 016-eco1-bench), ``slice_eco1`` was run whole
+at commit cee3b5e, with ``--record`` to write its figures to
+``runs/signoff.csv``::
+
+  signoff run signoff/slice_eco1.toml -j 6 --record
+
+It gave ``SIGNOFF PASS slice_eco1: 31 passed`` in 32 minutes, with the same
+figures as above and these of the checks that had not run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 012)
+     - ECO 1
+   * - lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants caught
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20 (survivors 5, 9, 14 and 30, as in the release)
+   * - planted faults
+     - 4 of 4 (of the released RTL)
+     - 2 of 2 (``wrapping_error_counters``, ``increment_wins``)
+   * - bench, twelve runs
+     - 37.4 s
+     - 37.2 s
+   * - DRC beyond a stock block's
+     - 0 in 37 of 182 windows
+     - 0 in 37 of 182 windows
+
+The top of release 1.1 was judged before the ECO bench was in, at commit
+d5de772 with the released top DEF, without the bench checks and the frozen
+check. Its timing passed with setup +30.6 ps and hold +7.4 ps (release 1.0:
++30.4 and +7.6 ps), and DRC found 0 markers beyond a stock block's in 360 of
+the 1,798 windows. Two checks failed, and neither result stands: the top's
+constraints were changed while the run read them (the hold false path from
+``LOCK`` was removed, run top-11-lock-exceptions), so that the exceptions check
+read a mixture of both files, and the levels check found only the partial
+slice run above. ``make eco1-top-compare`` then found the 1.1 top's DEF equal
+to the released one, and 185 of its 186 GDS structures equal, ``noosa_slice``
+being the one that differs.
