@@ -87,7 +87,7 @@ eco1-top: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/6_final.def
 # The top's own cells and wires stay as released, so its DEF is a copy of the released one
 $(ECO1_TOP)/6_final.def: $(TOP_BUILD)/6_final.def
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.new && mv $@.new $@
 
 $(ECO1_TOP)/6_final.gds: $(ECO1_SLICE)/noosa_slice.gds $(ECO1_SLICE)/noosa_slice.lef flow/top/gds.py
 	@test -f $(TOP_BUILD)/6_final.def || { echo "eco1: no routed top in $(TOP_BUILD); run make gds-top first"; exit 1; }
