@@ -1802,9 +1802,125 @@ package noosa_tb_seq;
       end
       mode[l] = M_OFF;
       pool_drain(l);
+      pool_limit_open(l, b, stream, last, entries);
       for (int e = 0; e < entries; e++)
         if (pc_state[l][e] != P_CLOSED)
           pool_close(l, e);
+    endtask
+
+    // Wait until the partner of link l has spent every credit but those of
+    // tag kept, and has received none for 20 cycles
+    static task automatic pool_spent(input int l, input int kept);
+      int quiet;
+      quiet = 0;
+      for (int i = 0; i < 3000 && quiet < 20; i++) begin
+        if (credit_total[l] == ((kept < 0) ? 0 : credit[l][kept]))
+          quiet++;
+        else
+          quiet = 0;
+        cycles(1);
+      end
+      if (quiet < 20)
+        error($sformatf("link %0d: %0d credits still unspent", l, credit_total[l]));
+    endtask
+
+    // Open entry last of link l with the pool at its lending limit and output
+    // b withheld. The first open's response is held in egress l until every
+    // other entry is full toward b or closing behind it, so the entry takes
+    // only its reserved credit, and that credit carries its EOC. The entry is
+    // then the only closed one, with U at 2 and FREE at 4, and its reopen must
+    // still get a tail and a credit. Output l carries nothing else here.
+    static task automatic pool_limit_open(input int l, input int b, input int stream,
+                                          input int last, input int entries);
+      int status;
+      int value;
+      int unpromised;
+      int tag;
+      tag = pool_tag(last);
+      $display("%0.0f ns link %0d: open at the lending limit with output %0d withheld", $realtime,
+               l, b);
+
+      // the stream entry joins the queues toward b
+      pool_close(l, stream);
+      open_entry(l, stream, pool_tag(stream), b, status);
+      if (status != 0)
+        error($sformatf("link %0d: open of entry %0d toward output %0d gave status %0d", l, stream,
+                        b, status));
+      pc_enable[l][stream] = 1'b0;
+      pool_close(l, last);
+
+      // use up the transmit credits of egress l, then open with the response held there
+      $display("%0.0f ns link %0d: hold the open's response in egress %0d", $realtime, l, l);
+      withhold[l] = 1'b1;
+      for (int i = 0; i < 2 * 8 && tx_outstanding[l] > 0; i++)
+        reg_read(l, l, R_FREE, value);
+      if (tx_outstanding[l] != 0)
+        error($sformatf("link %0d: egress still holds %0d transmit credits", l,
+                        tx_outstanding[l]));
+      open_post(l, last, tag, l);
+      pc_remaining[l][last] = 0;
+      pc_close[l][last] = 1'b1;
+
+      // Start the fill only once the write has taken its tail. An arrival in
+      // that cycle would send the tail to the other bank pair.
+      cycles(200);
+
+      // fill the queues toward the withheld output
+      $display("%0.0f ns link %0d: fill the queues toward output %0d", $realtime, l, b);
+      withhold[b] = 1'b1;
+      for (int e = 0; e < last; e++) begin
+        pc_enable[l][e] = 1'b1;
+        pc_remaining[l][e] = -1;
+      end
+      pc_remaining[l][0] = 0;
+      mode[l] = M_FULL;
+      pick[l] = PICK_CREDIT;
+      pool_spent(l, pc_tag[l][0]);
+
+      // Lending stops with U anywhere from 2 to 4. Entry 0 gives up its held
+      // credits with an EOC that waits behind output b, and the others take
+      // them back in one run of lends, which stops at U = 2.
+      if (credit[l][pc_tag[l][0]] < 4)
+        error($sformatf("link %0d: entry 0 holds %0d credits, too few to restart lending", l,
+                        credit[l][pc_tag[l][0]]));
+      pc_close[l][0] = 1'b1;
+      for (int i = 0; i < 200 && pc_state[l][0] != P_CLOSING; i++)
+        cycles(1);
+      pool_spent(l, -1);
+
+      // release the response; the entry's only credit carries its EOC
+      withhold[l] = 1'b0;
+      open_check(l);
+      for (int i = 0; i < 500 && pc_state[l][last] != P_CLOSED; i++)
+        cycles(1);
+      if (pc_state[l][last] != P_CLOSED)
+        error($sformatf("link %0d: EOC of entry %0d did not leave", l, last));
+      cycles(20);
+      check_pool(l, entries, "at the lending limit");
+      reg_read(l, l, R_FREE, value);
+      unpromised = value - credit_total[l] - 2;
+      $display("%0.0f ns link %0d at the lending limit with entry %0d closed: FREE %0d, U %0d",
+               $realtime, l, last, value, unpromised);
+      if (unpromised != 2)
+        error($sformatf("link %0d: lending stopped with U at %0d, not at the limit of 2", l,
+                        unpromised));
+
+      // reopen with output b still withheld: the entry must get a credit and deliver
+      open_entry(l, last, tag, l, status);
+      if (status != 0)
+        error($sformatf("link %0d: open of entry %0d at the lending limit gave status %0d", l, last,
+                        status));
+      pc_remaining[l][last] = 1;
+      for (int i = 0; i < 300 && conn_recv[l][tag] == 0; i++)
+        cycles(1);
+      if (conn_recv[l][tag] != 1)
+        error($sformatf("link %0d: entry %0d opened at the lending limit delivered %0d packets", l,
+                        last, conn_recv[l][tag]));
+      $display("%0.0f ns link %0d: entry %0d opened at the lending limit delivered %0d packet",
+               $realtime, l, last, conn_recv[l][tag]);
+      withhold[b] = 1'b0;
+      mode[l] = M_OFF;
+      pool_drain(l);
     endtask
 
     // Reopen link l's entries idle, sixteen at a time: each gets every credit
