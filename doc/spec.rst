@@ -250,6 +250,19 @@ request goes to the reference domain, whose reset controller asserts
 link partner therefore sees ``up`` fall at a clock edge, before any register
 behind the link is cleared.
 
+The request reaches ``soft_reset_active`` through two reference flops and
+the edge detector, which takes more than two reference periods and at most
+three. The next core edge loads ``core_rst_reg_n`` low and the one after it
+applies the synchronous reset. The first register behind the link
+(``rx_credit_tag``, which ``port_en`` does not gate) is therefore cleared at
+least
+
+   QUIESCE_CYCLES + 2 + floor(2 x T_ref / T_core)
+
+core cycles after ``up`` falls. With the 10 ns reference clock that is 24
+cycles. A testbench that runs the reference clock at about the core period
+(1.112 ns against 1.111 ns in simulation) must see at least 8.
+
 Reset of one domain alone
 -------------------------
 

@@ -112,7 +112,12 @@ module noosa_tb;
     -> ref_tick;
 
   // Watch the handshake outputs while the core is held in reset
+  real ref_last_rise = -1.0;
+
   always @(posedge ref_clk) begin
+    if (ref_last_rise >= 0.0)
+      ref_measured_ns = $realtime - ref_last_rise;
+    ref_last_rise = $realtime;
     ref_edges++;
     lock_edges++;
     if (checks_on && (expect_down || lock_edges < 16))

@@ -133,6 +133,7 @@ package noosa_tb_pkg;
   real up_rise_time [LINKS];
   real up_fall_time [LINKS];
   real ref_period_ns = 10.0;
+  real ref_measured_ns = 0.0;
   int rate_rx [LINKS];
   int rate_tx [LINKS];
   int unsigned base_done [LINKS];

@@ -408,27 +408,37 @@ package noosa_tb_seq;
       check_quiesce_leads();
     endtask
 
-    // Check that up fell at least QUIESCE_CYCLES before the reset cleared a register behind it
+    // Check the lead of up over the first register that the core reset clears.
+    // After the quiesce the request takes more than two reference periods to
+    // set soft_reset_active, then one core edge loads core_rst_reg_n and the
+    // next clears the register, so the lead is at least
+    // QUIESCE_CYCLES + 2 + floor(2 T_ref / T_core) core cycles.
     static task automatic check_quiesce_leads();
       int least;
       int measured;
+      int ref_ps;
+      int core_ps;
+      int limit;
+      ref_ps = $rtoi(ref_measured_ns * 1000.0 + 0.5);
+      core_ps = $rtoi(period_ns[0] * 1000.0 + 0.5);
+      limit = QUIESCE_CYCLES + 2 + (2 * ref_ps) / core_ps;
       least = 1 << 30;
       measured = 0;
       for (int n = 0; n < LINKS; n++) begin
         if (reset_lead[n] < 0)
           continue;
         measured++;
-        if (reset_lead[n] < QUIESCE_CYCLES)
+        if (reset_lead[n] < limit)
           error($sformatf("link %0d: up fell %0d core cycles before the core reset, limit %0d", n,
-                          reset_lead[n], QUIESCE_CYCLES));
+                          reset_lead[n], limit));
         if (reset_lead[n] < least)
           least = reset_lead[n];
       end
       if (measured == 0)
         error("no link showed the core reset after up fell");
       else
-        $display("%0.0f ns up fell %0d core cycles or more before the core reset (%0d links seen)",
-                 $realtime, least, measured);
+        $display("%0.0f ns up fell %0d core cycles or more before the core reset (%0d links seen, limit %0d at %0d and %0d ps)",
+                 $realtime, least, measured, limit, ref_ps, core_ps);
     endtask
 
     // Read SOFT_RESET from every link at once
