@@ -118,3 +118,10 @@ fails = "bench"
 name = "response_lost_on_partner_reset"
 patch = "tests/faults/response_lost_on_partner_reset.patch"
 fails = "bench"
+
+# A quiesce one core cycle short, seen in the lead of up over the core reset with the
+# reference clock at the core period (design review, S3)
+[[fault]]
+name = "short_quiesce"
+patch = "tests/faults/short_quiesce.patch"
+fails = "bench"
