@@ -1819,7 +1819,9 @@ package noosa_tb_seq;
     endtask
 
     // Wait until the partner of link l has spent every credit but those of
-    // tag kept, and has received none for 20 cycles
+    // tag kept, and has received none for 20 cycles. The verdict reads the
+    // credits again, because Verilator can lose the loop's own count of a
+    // task that runs in several forks at once.
     static task automatic pool_spent(input int l, input int kept);
       int quiet;
       quiet = 0;
@@ -1830,7 +1832,7 @@ package noosa_tb_seq;
           quiet = 0;
         cycles(1);
       end
-      if (quiet < 20)
+      if (credit_total[l] != ((kept < 0) ? 0 : credit[l][kept]))
         error($sformatf("link %0d: %0d credits still unspent", l, credit_total[l]));
     endtask
 
