@@ -196,16 +196,27 @@ Second review of the plan
        edge, partner model checks every handshake). After each soft reset
        the run counts the core cycles from the fall of ``up`` to the edge at
        which the core reset clears ``rx_credit_tag``, which ``port_en`` does
-       not gate, on every link that held a non-zero tag, and fails below 4.
-       It measures at least 25, 28 and 31 cycles with the 10 ns reference
-       clock and 8 with the 1.111 ns one of the slice's runs (run
-       015-review-bench). The 4-cycle lead over the request itself is not
-       visible at any port, and it is still not measured: a watcher bound
-       to the clock and reset unit saw 4, but the sign-off command's
-       ``design`` check fails a bind into the design, so it is not in the
-       bench. With the quiesce shortened to 3 cycles
-       (tests/faults/short_quiesce.patch) the port count is unchanged at
-       10 ns and falls to 7 at 1.111 ns, so that fault is not caught.
+       not gate, on every link that held a non-zero tag. It fails below the
+       least count of the specification (Clocks, modes and resets, Reset
+       structure), QUIESCE_CYCLES + 2 + floor(2 x T_ref / T_core), taken
+       from the reference and link clock periods that it measures. That is
+       24 with the 10 ns reference clock of the top's runs and 8 with the
+       1.112 ns one of the slice's (the bench's half period of 0.5555 ns
+       rounds to 556 ps). The runs measure 25, 28 and 31 at the top and 8 at
+       each of the three soft resets of the slice's runs (run
+       016-review-followup). The 4-cycle lead over the request itself is
+       not visible at any port, and a watcher bound to the clock and reset
+       unit is not allowed, since the sign-off command's ``design`` check
+       fails a bind into the design.
+
+       The quiesce shortened to 3 cycles (fault ``short_quiesce``) gives 7
+       at each soft reset of the slice's runs and fails the bench there, so
+       it is a fault of the slice's sign-off. At the top it gives 25, 28
+       and 31, as the correct design does: the request, one core cycle
+       earlier, is taken by the same reference edge unless one falls in
+       that cycle (about one reset in nine at 10 ns), and the design's own
+       counts range from 24 to 33. The fault is therefore not wired at the
+       top.
    * - S4
      - A write that meets a read on the same bank pair was moved to a new
        buffer in the other pair, but the queue's last link entry already
@@ -500,7 +511,9 @@ The sign-off command's mutant draws of run 010-release left four mutants
 alive at each level. Three got a new check in the testbench where the
 specification gives behaviour that the mutant breaks, and two of those are
 now caught at the top. In release run 012-release-1.0 the top catches 28 of
-30 and 19 of 20, and the slice 26 of 30 and 20 of 20. The survivors below
+30 and 19 of 20, and the slice 26 of 30 and 20 of 20. The top's draw on the
+bench of run 016-review-followup catches 28 of 30 and 20 of 20, with the
+free list's node mutant caught by ``pool``. The survivors below
 behave as the correct design does at the ports, or are seen only by an
 assertion, which the mutant draw does not run, and are listed with the
 reason. The level and the line of RTL name each one.
@@ -541,17 +554,19 @@ reason. The level and the line of RTL name each one.
        buffers unpromised, so at most 510 of the 512 are ever needed and the
        pool never runs short. ``FREE`` counts apart from the bitmap and
        still reads correctly.
-     - None that the mutant check can see. The queue manager asserts that
-       the bitmaps and the valid spares hold as many buffers as ``FREE``
-       counts (``a_free_count``), and that each pair's search gives its
+     - For the decode and search bit mutants, none that the mutant check
+       can see, and the node mutant is caught by ``pool`` (see below). The
+       queue manager asserts that the bitmaps and the valid spares hold as
+       many buffers as ``FREE`` counts (``a_free_count``), and that each
+       pair's search gives its
        lowest free buffer (``a_search_lowest``). The count cannot see the
        two search mutants, because the hidden buffers stay in the bitmap.
        The decode mutant and the search bit mutant, planted in every slice
        as the faults ``clear_decode_inverted`` and ``search_bit_stuck``,
        fail the bench on these assertions at both levels. The sign-off command
-       draws its mutants from the RTL with the assertions removed, so all three still
-       survive (top, 28 of 30 and 19 of 20). The search bit fault was caught
-       only in ``uniform`` and only in slice 5.
+       draws its mutants from the RTL with the assertions removed, so all
+       three survived the release draw (top, 28 of 30 and 19 of 20). The
+       search bit fault was caught only in ``uniform`` and only in slice 5.
 
        Worked case at the ports. The decode mutant (bit 63 of one pair)
        loses its buffer at the first take from the pair, the search bit
@@ -576,12 +591,32 @@ reason. The level and the line of RTL name each one.
           counter that no mutant touches.
 
        So no port can see the decode and search bit mutants. The node
-       mutant leaves the bitmap empty at an open when the true sum stands
-       at 510 with every lent credit spent, and the open then waits for a
-       dequeue. With the output still withheld the new entry would get no
-       credit, which a port can see. ``pool`` reaches ``FREE`` 3 or 4 at
-       its opens, but it releases the withheld output while the open is
-       answered, so it does not reach the case. That test is not written.
+       mutant can leave no buffer for an open when the true sum stands at
+       510 with every lent credit spent and the target as the only CLOSED
+       entry. ``FREE`` is then 4, and with the two hidden buffers the open
+       finds none only if the other two are the spares, one in each pair.
+       An enqueue takes the spare of pair 0 first, so a plain fill leaves
+       the free buffers in pair 1, where the search still returns one. With
+       the mutant applied by hand in slice 7, the opens of ``pool`` at a
+       full pool saw ``FREE`` from 5 to 17 there, and each time pair 0 was
+       empty and pair 1 held a visible buffer beside its spare.
+
+       ``pool`` now builds the case on every slice (``pool_limit_open``).
+       The target is opened toward its own output while the pool is nearly
+       empty, so its tail comes from pair 0, and the response is held in
+       that output's egress, so the entry takes no lent credit while the
+       other entries fill toward the withheld output. Entry 0 then gives up
+       its held credits with an EOC that waits behind that output, and the
+       others take them back in one run of lends, which stops at U = 2.
+       Released, the response lets the target take its reserved credit,
+       and its EOC on that credit returns one buffer to each pair. The run
+       checks ``FREE`` 4 and U = 2 at the ports, reopens the target with
+       the output still withheld and requires its packet within 300 cycles
+       (Connections, credits and lending: an OPEN entry with nothing held
+       may always get a credit). With the node mutant applied by hand in
+       slice 7 the run fails there (link 7 delivers 0 packets) at both
+       reference periods, and the sign-off command's draw catches mutant 98
+       (run 016-review-followup).
    * - slice
      - ``noosa_qm.sv`` (connection table): the reset term of the
        destination write of entry 15 stuck at 1

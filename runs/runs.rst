@@ -260,3 +260,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - not rerun
      - unchanged
+   * - 016-review-followup
+     - bench cases for the top's free list node mutant and the soft reset lead (top mutants, design, bench at both levels and slice faults passed)
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - unchanged
