@@ -101,6 +101,10 @@ design,bench -j 4`` at both levels and ``signoff run signoff/slice.toml
    * - slice faults
      - PASS
      - 6 of 6 items, 506 s; ``short_quiesce`` fails ``test=reset_soft``
+   * - ECO 1 slice design, bench (``make eco1-src``, then
+       ``signoff/slice_eco1.toml``), whose copy of ``tb/`` takes the new cases
+     - PASS
+     - 14 of 14 and 15 of 15 items, 10 s and 72 s
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +149,7 @@ Not covered
 Gate-level simulation and coverage were not run on this bench, and the
 slice's mutant draw was not rerun. The top's survivors 15 and 16 (the
 decode and search bit mutants of the free list) remain, as no port can see
-them. The ECO 1 bench (``signoff/slice_eco1.toml``), which copies ``tb/``,
-was not run. The lead of ``port_en`` over the soft reset request itself is
+them. The lead of ``port_en`` over the soft reset request itself is
 still not visible at any port, and at the top the count cannot separate a
 3-cycle quiesce from the design, whose counts range from 24 to 33 at 10 ns.
 ``pool_drain`` reads a local flag after its loop in the same way, but it
