@@ -124,3 +124,10 @@ fails = "bench"
 name = "malformed_config_credit"
 patch = "tests/faults/malformed_config_credit.patch"
 fails = "bench"
+
+# A quiesce one core cycle short, seen in the lead of up over the core reset with the
+# reference clock at the core period (design review, S3)
+[[fault]]
+name = "short_quiesce"
+patch = "tests/faults/short_quiesce.patch"
+fails = "bench"
