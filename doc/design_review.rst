@@ -714,10 +714,11 @@ make targets and its run records. The findings below are settled in release
      - ``reset_soft`` reads ``SOFT_RESET`` and counts the core cycles from
        the fall of ``up`` to the core reset. ``partner`` resets partner 0
        after its open and after its EOC (rows P3, S3 and P6).
-     - Runs ``reset_soft`` and ``partner`` at both levels (run
-       015-review-bench), and the planted fault
-       ``response_lost_on_partner_reset``. The lead over the request itself
-       is still not seen at any port (row S3).
+     - Runs ``reset_soft`` and ``partner`` at both levels (runs
+       015-review-bench and 017-review-followup), and the planted faults
+       ``response_lost_on_partner_reset`` and ``short_quiesce``, the second
+       caught at the slice level only. The lead over the request itself is
+       still not seen at any port (row S3).
    * - F3
      - Surviving mutants: the slice's reset term of entry 15's destination
        write, and the top's free-list search.
@@ -727,7 +728,8 @@ make targets and its run records. The findings below are settled in release
        through in the mutant table.
      - Run 015-review-bench: slice mutant 30 still survives and is shown
        unobservable at the ports. Top mutants 15 and 16 are shown
-       unobservable, and mutant 98 has a case that a port can see (mutant
+       unobservable. Run 017-review-followup: ``pool`` opens at the lending
+       limit with the output withheld, and catches top mutant 98 (mutant
        table, section Surviving mutants).
    * - F4
      - ``make views`` wrote the typical and fast timing models, the SDC of
