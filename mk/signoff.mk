@@ -60,20 +60,22 @@ scan-shift-eco1: eco1-slice
 project-checks-eco1: eco1-slice eco1-views
 	$(MAKE) --no-print-directory project-checks $(ECO1_CHECK_VARS)
 
-# Further draws of DRC windows at each level, each in its own folder
+# Further draws of DRC windows at each level, each in its own folder; DRC_LEVELS="slice_eco1
+# top_eco1" draws those of release 1.1
 DRC_SEEDS ?= 2 3
+DRC_LEVELS ?= slice top
 
 .PHONY: drc-draws
 drc-draws:
 	@failed=""; \
 	for seed in $(DRC_SEEDS); do \
-	  for level in slice top; do \
+	  for level in $(DRC_LEVELS); do \
 	    echo "drc-draws: $$level, seed $$seed"; \
 	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(SIGNOFF_THREADS) \
 	      --out $(BUILD)/signoff/drc_$${level}_seed$$seed || failed="$$failed $$level/$$seed"; \
 	  done; \
 	done; \
-	python3 scripts/drc_windows.py $(BUILD)/signoff || failed="$$failed windows"; \
+	python3 scripts/drc_windows.py $(BUILD)/signoff --levels $(DRC_LEVELS) || failed="$$failed windows"; \
 	$(MAKE) --no-print-directory drc-windows-fault || failed="$$failed windows-fault"; \
 	if [ -n "$$failed" ]; then echo "drc-draws: failed:$$failed"; exit 1; fi
 

@@ -94,11 +94,13 @@ def draw_of(folder):
 def main():
     parser = argparse.ArgumentParser(description="Count the DRC windows covered by the sign-off draws.")
     parser.add_argument("signoff", help="folder of the sign-off runs (build/signoff)")
+    parser.add_argument("--levels", nargs="+", default=["slice", "top"],
+                        help="sign-off configurations whose draws are counted")
     arguments = parser.parse_args()
     root = Path(arguments.signoff)
 
     failed = False
-    for level in ("slice", "top"):
+    for level in arguments.levels:
         folders = [root / level] + sorted(root.glob(f"drc_{level}_seed*"))
         covered = set()
         total = None
