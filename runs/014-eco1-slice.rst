@@ -134,3 +134,53 @@ read a mixture of both files, and the levels check found only the partial
 slice run above. ``make eco1-top-compare`` then found the 1.1 top's DEF equal
 to the released one, and 185 of its 186 GDS structures equal, ``noosa_slice``
 being the one that differs.
+
+Project checks on the release 1.1 layouts
+=========================================
+
+The project's own checks then ran on the ECO slice in the released top, at
+commit 8866d47::
+
+  make xcheck-eco1 scan-shift-eco1 project-checks-eco1
+
+Every one passed. Flat timing reads the ECO slice's netlist and extracted
+wires in all eight places of the released top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 012)
+     - Release 1.1 layouts
+   * - flat setup, func, slow
+     - +18.5 ps
+     - +14.6 ps (``link7_partner_up`` to ``u_slice7/u_egress.credits[7]``)
+   * - flat hold, func, fast
+     - +6.2 ps
+     - +6.2 ps
+   * - flat setup and hold, shift
+     - +765.3 ps (slow), +7.3 ps (fast)
+     - +765.3 ps (slow), +6.6 ps (fast)
+   * - insertion delay, latest of 48,387 clock pins
+     - 533.5 ps
+     - 533.5 ps
+   * - SLVT share, slice, top, overall
+     - 10.0%, 4.2%, 9.4%
+     - 10.02%, 4.22%, 9.44%
+   * - free M6 tracks over the slice
+     - 34.9%
+     - 34.9% (729 of 2,088)
+   * - scan shift
+     - 18 chains
+     - 18 chains (chains of the slices 2,911 and 2,912 flops)
+   * - four-state reset
+     - passed, 913 samples
+     - passed, 913 samples
+   * - keep-out and VDDPLL drop
+     - 0, 0, 0 and 0.509%
+     - 0, 0, 0 and 0.509%
+
+The flat setup slack lost 3.9 ps on a path from a link input into a slice's
+egress, which runs beside the rerouted nets. The project's checks took 42
+minutes on the loaded machine.
+
