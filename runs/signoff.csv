@@ -50,3 +50,20 @@ top,setup_slack_ns,0.030404
 top,synth_cells,10254
 top,timed_endpoints,11904
 top,wire_length_um,382188
+top_eco1,bench_latency_cycles,16
+top_eco1,bench_packets_per_kcycle,500
+top_eco1,bench_window_end_ns,7299
+top_eco1,bench_window_start_ns,2855
+top_eco1,cell_area_um2,2608.29
+top_eco1,core_area_um2,175528
+top_eco1,die_area_um2,177432
+top_eco1,excepted_endpoints,170
+top_eco1,exceptions,24
+top_eco1,hold_slack_ns,0.007409
+top_eco1,max_delays_ns,1.111
+top_eco1,period_ns,10
+top_eco1,power_mw,288.475
+top_eco1,setup_slack_ns,0.030631
+top_eco1,synth_cells,10254
+top_eco1,timed_endpoints,11904
+top_eco1,wire_length_um,382188
