@@ -184,3 +184,47 @@ The flat setup slack lost 3.9 ps on a path from a link input into a slice's
 egress, which runs beside the rerouted nets. The project's checks took 42
 minutes on the loaded machine.
 
+Whole sign-off run of the release 1.1 top
+=========================================
+
+``top_eco1`` was run whole at commit 8866d47, with ``--record``, on the released
+top's DEF, the merged GDS and the ECO slice's views::
+
+  signoff run signoff/top_eco1.toml -j 10 --record
+
+It ended ``SIGNOFF OPEN top_eco1: 29 passed; open: frozen, goals``. The two
+open checks are the tool rows of ``signoff/pending``: the frozen check refuses
+a start equal to the final layout, and the four goals on its figures have no
+figure. Every other check passed, among them levels, which found the whole
+``slice_eco1`` run above. Its bench was the one before run
+017-review-followup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 012)
+     - Release 1.1 top
+   * - setup and hold slack
+     - +30.4 ps, +7.6 ps
+     - +30.6 ps, +7.4 ps
+   * - static IR drop, VDD
+     - 1.84%
+     - 1.84%
+   * - DRC beyond a stock block's
+     - 0 in 360 of 1,798 windows
+     - 0 in 360 of 1,798 windows
+   * - lines and branches covered
+     - 99.8%, 98.1%
+     - 99.8%, 98.1%
+   * - mutants caught
+     - 28 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - bench, twelve runs
+     - 37.4 s
+     - 35.7 s
+
+The top's draw lost one mutant against release 1.0 because the draw is taken
+from the patched RTL, whose counter expressions differ. The run did not
+include the pool case of run 017-review-followup, which catches top mutant 98.
+

@@ -47,12 +47,17 @@ ECO 1: saturating error counters). The change stands in `eco/` as patches of
 the RTL and the testbench, applied to a copy, so `rtl/`, the constraints and
 the flow still rebuild release 1.0. Its sign-off configurations are
 signoff/slice_eco1.toml and signoff/top_eco1.toml. Release 1.1 is not signed
-off: its release run has not been made yet. Run 014-eco1-slice gives the
-ECO stage's first result (110 cells added and 102 removed, no released cell
-moved, setup +17.5 ps and hold +4.3 ps at the slice). The top's frozen check
-cannot run, since the 1.1 top's DEF equals the released one and the sign-off
-command refuses an equal start; that stands in signoff/pending as a tool row,
-with `make eco1-top-compare` in its place.
+off: its release run from a clean checkout has not been made yet. In run
+014-eco1-slice the ECO stage added 110 cells and removed 102, moved no
+released cell and left the abstract as it was; a whole run of `slice_eco1`
+gave SIGNOFF PASS (setup +17.5 ps, hold +4.3 ps), one of `top_eco1` gave
+SIGNOFF OPEN with every check passed but the two below, and the project's
+checks passed on the release 1.1 layouts (flat setup +14.6 ps, hold
++6.2 ps). The top's frozen check cannot run, since the 1.1 top's DEF equals
+the released one and the sign-off command refuses an equal start, and the
+goals on its figures have no figure. Both stand in signoff/pending as tool
+rows, with `make eco1-top-compare` in their place, so the release bars cannot
+pass at `top_eco1` while the command refuses.
 
 Known weaknesses are listed in doc/design_review.rst. The surviving mutants
 of both levels' draws are named there with the tests that aim at them.
