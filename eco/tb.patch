@@ -27,7 +27,7 @@
      for (int e = 0; e < ENTRIES; e++) begin
        pc_state[l][e] = P_CLOSED;
        pc_close[l][e] = 1'b0;
-@@ -324,8 +330,10 @@
+@@ -331,8 +337,10 @@
      int t;
      logic [63:0] w0;
  
@@ -40,7 +40,7 @@
        t = inject_tag[l];
        if (!inject_uses_credit[l] || credit[l][t] > 0) begin
          if (inject_uses_credit[l]) begin
-@@ -344,6 +352,8 @@
+@@ -351,6 +359,8 @@
      // configuration packet
      if (cfg_pending[l] && config_credit[l] > 0) begin
        config_credit[l] = 0;
@@ -49,7 +49,7 @@
        pk_class = K_CONFIG;
        pk_kind = cfg_kind[l];
        w0 = {draw(), cfg_word[l]};
-@@ -400,8 +410,53 @@
+@@ -407,8 +417,53 @@
      end
    endfunction
  
@@ -103,7 +103,7 @@
      case (pk_class)
        K_DATA: begin
          conn_sent[l][pk_tag]++;
-@@ -418,7 +473,7 @@
+@@ -425,7 +480,7 @@
        K_CONFIG: begin
          cfg_pending[l] = 1'b0;
          if (pk_kind != 0) begin
@@ -112,7 +112,7 @@
            cfg_lost[l]++;
            reissue_left = CONFIG_REISSUE_DELAY;
            if (cfg_open_entry[l] >= 0)
-@@ -428,6 +483,8 @@
+@@ -435,6 +490,8 @@
            cfg_in_flight[l] = 1'b1;
            if (cfg_open_entry[l] >= 0)
              pc_state[l][cfg_open_entry[l]] = P_OPENING;
@@ -121,7 +121,7 @@
          end
        end
        default: begin
-@@ -435,10 +492,7 @@
+@@ -442,10 +499,7 @@
            inject_repeat[l]--;
          else
            inject_request[l] = 1'b0;
@@ -133,7 +133,7 @@
        end
      endcase
    endfunction
-@@ -593,7 +647,15 @@
+@@ -601,7 +655,15 @@
    endtask
  
    always @(negedge clk) begin
@@ -151,7 +151,7 @@
      tx_outstanding[l] = tx_out;
 --- a/tb/noosa_tb_pkg.sv
 +++ b/tb/noosa_tb_pkg.sv
-@@ -29,6 +29,14 @@
+@@ -32,6 +32,14 @@
    // configuration credit issued again (Noosa-EXP ports and registers, Link protocol)
    localparam int CONFIG_REISSUE_DELAY = 4;
  
@@ -166,7 +166,7 @@
    // partner entry states
    localparam int P_CLOSED = 0;
    localparam int P_OPENING = 1;
-@@ -195,6 +203,8 @@
+@@ -199,6 +207,8 @@
    int inject_repeat [LINKS];
    int expect_bad [LINKS];
    int expect_unknown [LINKS];
@@ -175,7 +175,7 @@
  
    // configuration requests
    bit cfg_pending [LINKS];
-@@ -206,6 +216,12 @@
+@@ -210,6 +220,12 @@
    logic [31:0] cfg_response [LINKS];
    int cfg_done [LINKS];
    int cfg_lost [LINKS];
@@ -188,7 +188,7 @@
  
    // statistics
    int unsigned rx_packets [LINKS];
-@@ -304,6 +320,8 @@
+@@ -319,6 +335,8 @@
        inject_repeat[l] = 0;
        expect_bad[l] = 0;
        expect_unknown[l] = 0;
@@ -197,7 +197,7 @@
        cfg_pending[l] = 1'b0;
        cfg_word[l] = '0;
        cfg_kind[l] = 0;
-@@ -313,6 +331,11 @@
+@@ -328,6 +346,11 @@
        cfg_response[l] = '0;
        cfg_done[l] = 0;
        cfg_lost[l] = 0;
@@ -211,7 +211,7 @@
        tx_partials[l] = 0;
 --- a/tb/noosa_tb_seq.sv
 +++ b/tb/noosa_tb_seq.sv
-@@ -752,12 +752,76 @@
+@@ -826,12 +826,78 @@
        wind_down("config");
      endtask
  
@@ -243,11 +243,13 @@
 +    endtask
 +
 +    // Send count packets without credits, malformed on even links and on a tag
-+    // that is not open on odd links
-+    static task automatic flood(input int l, input int count);
++    // that is not open on odd links, or the other way round when swapped
++    static task automatic flood(input int l, input int count, input bit swapped = 1'b0);
++      bit malformed;
++      malformed = (l % 2 == 0) != swapped;
 +      inject_uses_credit[l] = 1'b0;
-+      inject_tag[l] = (l % 2 == 0) ? 10'h300 + l : 10'h2F0 + l;
-+      inject_kind[l] = (l % 2 == 0) ? 2 + (l / 2) % 2 : (l / 2) % 2;
++      inject_tag[l] = malformed ? 10'h300 + l : 10'h2F0 + l;
++      inject_kind[l] = malformed ? 2 + (l / 2) % 2 : (l / 2) % 2;
 +      inject_length[l] = l;
 +      inject_repeat[l] = count - 1;
 +      inject_request[l] = 1'b1;
@@ -285,38 +287,47 @@
        logic [31:0] response;
        int result;
 -      watchdog_ns = 100000.0;
-+      watchdog_ns = 200000.0;
++      watchdog_ns = 300000.0;
        power_on(60.0);
        open_set(4, 0, 1, 1'b0);
  
-@@ -905,24 +969,53 @@
+@@ -979,24 +1045,62 @@
          expect_read(l, l, R_UNKNOWN, 0, "UNKNOWN after a write");
        end
  
 -      // Carry BAD past 0x7FFF on every link
 -      $display("%0.0f ns BAD counts past 0x7FFF on every link", $realtime);
-+      // Carry BAD on even links and UNKNOWN on odd links past 0xFFFF, RX wraps
-+      $display("%0.0f ns BAD on even links and UNKNOWN on odd links past 0xFFFF, RX past 0xFFFF",
-+               $realtime);
++      // Carry UNKNOWN on even links and BAD on odd links past 0x7FFF, so that the top
++      // bit of both counters is set in every slice
++      $display("%0.0f ns UNKNOWN on even links and BAD on odd links past 0x7FFF", $realtime);
        traffic(M_OFF, PICK_ORDER, 0);
        drain(2000);
-+      counter_writes(R_RX);
-       for (int l = 0; l < LINKS; l++) begin
+-      for (int l = 0; l < LINKS; l++) begin
 -        inject_uses_credit[l] = 1'b0;
 -        inject_tag[l] = 10'h300 + l;
 -        inject_kind[l] = 2 + l % 2;
 -        inject_length[l] = l;
 -        inject_repeat[l] = 16'h8000 - expect_bad[l];
 -        inject_request[l] = 1'b1;
-+        expect_rx[l] = 0;
-+        flood(l, COUNTER_MAX + 64 - ((l % 2 == 0) ? expect_bad[l] : expect_unknown[l]));
-       end
--      for (int l = 0; l < LINKS; l++)
+-      end
+       for (int l = 0; l < LINKS; l++)
 -        while (inject_request[l])
 -          cycles(16);
 -      cycles(4);
--      for (int l = 0; l < LINKS; l++)
++        flood(l, 16'h8000 + 16 - ((l % 2 == 0) ? expect_unknown[l] : expect_bad[l]), 1'b1);
++      flood_wait();
+       for (int l = 0; l < LINKS; l++)
 -        expect_read(l, l, R_BAD, expect_bad[l], "BAD past 0x7FFF");
++        expect_read(l, l, (l % 2 == 0) ? R_UNKNOWN : R_BAD, 16'h8010, "past 0x7FFF");
++
++      // Carry BAD on even links and UNKNOWN on odd links past 0xFFFF, RX wraps
++      $display("%0.0f ns BAD on even links and UNKNOWN on odd links past 0xFFFF, RX past 0xFFFF",
++               $realtime);
++      counter_writes(R_RX);
++      for (int l = 0; l < LINKS; l++) begin
++        expect_rx[l] = 0;
++        flood(l, COUNTER_MAX + 64 - ((l % 2 == 0) ? expect_bad[l] : expect_unknown[l]));
++      end
 +      flood_wait();
 +      for (int l = 0; l < LINKS; l++) begin
 +        expect_read(l, l, error_counter(l), COUNTER_MAX, "held at 0xFFFF");
