@@ -276,3 +276,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - not rerun
      - unchanged
+   * - 018-function-checks
+     - bench, gate-level simulation, coverage, mutants and faults of slice, top and slice_eco1 on the merged benches (every check passed); the ECO bench's top bit step, top_eco1 mutants 28 of 30
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - unchanged

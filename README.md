@@ -53,7 +53,9 @@ released cell and left the abstract as it was; a whole run of `slice_eco1`
 gave SIGNOFF PASS (setup +17.5 ps, hold +4.3 ps), one of `top_eco1` gave
 SIGNOFF OPEN with every check passed but the two below, and the project's
 checks passed on the release 1.1 layouts (flat setup +14.6 ps, hold
-+6.2 ps). The top's frozen check cannot run, since the 1.1 top's DEF equals
++6.2 ps). Run 018-function-checks ran the merged benches of slice, top and
+`slice_eco1` through gate-level simulation, coverage, mutants and faults,
+all passing. The top's frozen check cannot run, since the 1.1 top's DEF equals
 the released one and the sign-off command refuses an equal start, and the
 goals on its figures have no figure. Both stand in signoff/pending as tool
 rows, with `make eco1-top-compare` in their place, so the release bars cannot
