@@ -518,7 +518,12 @@ specification gives behaviour that the mutant breaks, and two of those are
 now caught at the top. In release run 012-release-1.0 the top catches 28 of
 30 and 19 of 20, and the slice 26 of 30 and 20 of 20. The top's draw on the
 bench of run 017-review-followup catches 28 of 30 and 20 of 20, with the
-free list's node mutant caught by ``pool``. The survivors below
+free list's node mutant caught by ``pool``. The draws of the ECO 1
+configurations take the patched RTL: the first whole run of ``top_eco1``
+left bit 15 of ``bad_count`` stuck at 0 in slice 5 alive, since the ECO
+bench set the top bit of ``BAD`` in even slices only. The ECO bench now sets
+the top bit of both error counters in every slice, and that draw catches 28
+of 30 and 20 of 20 (run 018-function-checks). The survivors below
 behave as the correct design does at the ports, or are seen only by an
 assertion, which the mutant draw does not run, and are listed with the
 reason. The level and the line of RTL name each one.
