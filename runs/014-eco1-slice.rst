@@ -228,3 +228,31 @@ The top's draw lost one mutant against release 1.0 because the draw is taken
 from the patched RTL, whose counter expressions differ. The run did not
 include the pool case of run 017-review-followup, which catches top mutant 98.
 
+Release 1.0 rebuilt from this checkout
+======================================
+
+The ECO starts from the release 1.0 databases, so they must still rebuild from
+this checkout. The slice was rebuilt from synthesis in a clean clone of
+commit 69a71b1 (``make gds-slice THREADS=8``), and the top from synthesis in
+the working build after the removal of the hold false path from ``LOCK``
+(``make gds-top THREADS=4``, as in run top-11-lock-exceptions). Both equal the
+databases of run 012-release-1.0; the GDS digests leave out the write times
+(``scripts/gds_digest.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Run 012 and rebuilt (sha256)
+   * - ``build/slice/7_route.def``
+     - 415382ebaf36cf39b32292b8f4e0a874d4911559b65e2e07f9d0c106a731c338
+   * - ``build/slice/noosa_slice.gds``, digest
+     - 093a1fb7aca5c2bf97c1c96451b3d107de9d923c25a3a8dd8efbe8a7f7b2c8ff
+   * - ``build/top/6_final.def``
+     - af8a5013ec28185e2543e157a3ccafeb57b24722f2eeb2b4ebb7637700793c9b
+   * - ``build/top/6_final.gds``, digest
+     - 708e6a384103bd21b60bcc64821d079d500ac61e189e0915d16405b22d9f056b
+
+The slice's synthesized netlist, placed, clock tree and routed DEFs and its
+SPEF are equal too.
+
