@@ -150,11 +150,11 @@ checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing, the test command of `.ci/run`; ends with `N passed, N failed` |
-| `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks; `RELEASE=1` applies the release bars |
-| `make drc-draws` | two further draws of DRC windows at each level, and the windows that all draws cover |
+| `make signoff` | both levels of release 1.0 to GDS and the ECO 1 stage on them, the sign-off command on slice, top, slice_eco1 and top_eco1, the comparison of the 1.1 top with the released one, then the project's own checks on the release 1.1 layouts; `RELEASE=1` applies the release bars |
+| `make drc-draws` | two further draws of DRC windows at each level, and the windows that all draws cover; `DRC_LEVELS="slice_eco1 top_eco1"` draws those of release 1.1 |
 | `make pll-views` | the PLL's views rebuilt from their generator, which sign-off compares with the committed ones |
 | `make gds-slice views-slice gds-top` | the slice's flow, its views for the top, and the top's flow |
-| `make views` | the hand-off views of both levels under `build/views/`, from the routed databases, each read back (integration notes, Hand-off views) |
+| `make views` | the hand-off views of both levels under `build/views/`, from the routed databases, each read back (integration notes, Hand-off views); `VIEW_SLICE_BUILD=build/eco1/slice VIEW_TOP_GDS=build/eco1/top/6_final.gds` writes those of release 1.1 |
 | `make views-check-fault` | a planted fault in each kind of view, which its read-back must catch |
 | `make model` | the two protocol models (outside CI) |
 | `make xcheck`, `make scan-shift`, `make project-checks` | the four-state reset simulation, the scan shift through all 18 chains, and the layout checks that sign-off does not make |
