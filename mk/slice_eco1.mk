@@ -107,3 +107,9 @@ eco1-top-compare: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/6_final.def
 	  && echo "eco1: the 1.1 top's DEF equals the released top's: no cell added, removed or moved, no net rerouted" \
 	  || { echo "eco1: FAIL, the 1.1 top's DEF differs from the released top's"; exit 1; }
 	python3 scripts/compare_gds.py --released $(TOP_BUILD)/6_final.gds --new $(ECO1_TOP)/6_final.gds --block-cell noosa_slice
+
+# Picture of the ECO slice for the record: added cells red, removed cells blue (doc/images/slice_eco1.png)
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_SLICE)/7_route.def flow/eco/picture.py
+	python3 flow/eco/picture.py --released $(SLICE_BUILD)/7_route.def --eco $(ECO1_SLICE)/7_route.def \
+	  --png doc/images/slice_eco1.png

@@ -29,7 +29,18 @@ step). The ECO stage took about a minute:
   eco: after the change, setup 18.0 ps, hold 6.2 ps
 
 Of the 147 cells of the patched cones, 37 matched a released net and 110 are
-new. Synthesis mapped the saturating counters to a different structure from
+new. The picture below, made by ``make eco1-picture`` from the two DEFs, marks
+the added cells red and the removed ones blue over the slice's other cells
+(grey) and its memories (outlines).
+
+.. image:: ../doc/images/slice_eco1.png
+   :width: 400
+   :alt: The ECO slice: added cells in red near the counters, removed cells in blue beside them
+
+Most new cells stand beside the counters' registers in the middle of the
+slice. A few stand farther out, towards the ports and the register outputs
+that they read, since each new cell starts at the mean of the cells it
+connects to. Synthesis mapped the saturating counters to a different structure from
 the wrapping ones, so that little of the released incrementers was reused.
 The detailed router ended with 0 violations after three repair passes.
 
