@@ -62,8 +62,11 @@ ECO 1, and its views are made with::
   make views VIEW_SLICE_BUILD=build/eco1/slice VIEW_TOP_GDS=build/eco1/top/6_final.gds
 
 which writes them to ``build/eco1/views/``. Pass the same variables to ``make
-views-check-fault``. This has been run only on links to the 1.0 build, which
-gave the views of ``build/views`` byte for byte (run 013-views-readback).
+views-check-fault``. On links to the 1.0 build this gave the views of
+``build/views`` byte for byte (run 013-views-readback). On the ECO 1 layouts
+of run 014-eco1-slice every read-back passed (38 steps, 120 s), and each of
+the seven planted faults was caught. The views of release 1.1 are handed off
+only from its release run.
 
 .. list-table::
    :header-rows: 1
