@@ -195,6 +195,11 @@ The flat setup slack lost 3.9 ps on a path from a link input into a slice's
 egress, which runs beside the rerouted nets. The project's checks took 42
 minutes on the loaded machine.
 
+The hand-off views of the ECO 1 layouts were built and read back once, with
+``make views VIEW_SLICE_BUILD=build/eco1/slice VIEW_TOP_GDS=build/eco1/top/6_final.gds``:
+38 steps in 120 s, every read-back passed, and ``make views-check-fault`` with
+the same variables caught each of its seven planted faults.
+
 Whole sign-off run of the release 1.1 top
 =========================================
 
