@@ -272,3 +272,13 @@ databases of run 012-release-1.0; the GDS digests leave out the write times
 The slice's synthesized netlist, placed, clock tree and routed DEFs and its
 SPEF are equal too.
 
+A clean clone of commit b55da16 then built the whole chain that ``make
+signoff`` runs ahead of the sign-off command, in 9.7 minutes on eight
+threads::
+
+  make gds-slice views-slice gds-top eco1-synth eco1-slice eco1-views eco1-top eco1-top-compare pll-views THREADS=8
+
+Its patched synthesis, cones, ECO DEF and SPEF, ECO abstract and timing
+models, and top DEF equal those of this run byte for byte, so the ECO stage
+repeats exactly at a fixed thread count.
+
