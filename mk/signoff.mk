@@ -79,13 +79,15 @@ drc-draws:
 	$(MAKE) --no-print-directory drc-windows-fault || failed="$$failed windows-fault"; \
 	if [ -n "$$failed" ]; then echo "drc-draws: failed:$$failed"; exit 1; fi
 
-# Drop one window layout from a copy of the slice's draw: the coverage count must fail
+# Drop one window layout from a copy of the first level's draw: the coverage count must fail
+DRC_FAULT_LEVEL = $(firstword $(DRC_LEVELS))
 .PHONY: drc-windows-fault
 drc-windows-fault:
-	@rm -rf $(BUILD)/signoff/windows_fault && mkdir -p $(BUILD)/signoff/windows_fault/slice/drc
-	@cp $(BUILD)/signoff/slice/report.json $(BUILD)/signoff/windows_fault/slice/
-	@cp $(BUILD)/signoff/slice/drc/window*.gds $(BUILD)/signoff/windows_fault/slice/drc/
-	@rm $(BUILD)/signoff/windows_fault/slice/drc/window0.gds
-	@! python3 scripts/drc_windows.py $(BUILD)/signoff/windows_fault > $(BUILD)/signoff/windows_fault/check.log
+	@rm -rf $(BUILD)/signoff/windows_fault && mkdir -p $(BUILD)/signoff/windows_fault/$(DRC_FAULT_LEVEL)/drc
+	@cp $(BUILD)/signoff/$(DRC_FAULT_LEVEL)/report.json $(BUILD)/signoff/windows_fault/$(DRC_FAULT_LEVEL)/
+	@cp $(BUILD)/signoff/$(DRC_FAULT_LEVEL)/drc/window*.gds $(BUILD)/signoff/windows_fault/$(DRC_FAULT_LEVEL)/drc/
+	@rm $(BUILD)/signoff/windows_fault/$(DRC_FAULT_LEVEL)/drc/window0.gds
+	@! python3 scripts/drc_windows.py $(BUILD)/signoff/windows_fault --levels $(DRC_FAULT_LEVEL) \
+	  > $(BUILD)/signoff/windows_fault/check.log
 	@grep 'window layouts for' $(BUILD)/signoff/windows_fault/check.log
 	@echo "drc-windows-fault: the coverage count failed on a missing window, as it must"

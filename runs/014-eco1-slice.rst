@@ -282,3 +282,12 @@ Its patched synthesis, cones, ECO DEF and SPEF, ECO abstract and timing
 models, and top DEF equal those of this run byte for byte, so the ECO stage
 repeats exactly at a fixed thread count.
 
+Two further DRC draws of the ECO slice were made at commit b55da16 with ``make
+drc-draws DRC_LEVELS=slice_eco1``, against the draw of the whole
+``slice_eco1`` run above. Each found 0 markers beyond a stock block's (12,618
+and 12,565 markers in 10 stock rules), and the three draws cover at least 82
+of the slice's 182 windows (45.1%). The target's own fault then failed, since
+it took the released slice's draw, which was not in this build; it now takes
+the first configuration of ``DRC_LEVELS`` and failed on a missing window, as it
+must.
+
