@@ -245,12 +245,12 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - as 012 (same databases)
    * - 014-eco1-slice
-     - ECO 1 stage on 012's slice, slice_eco1 sign-off without bench, DRC and faults (PARTIAL, 22 passed)
-     - +17.5
+     - ECO 1 stage on 012's slice; whole runs of slice_eco1 (SIGNOFF PASS) and top_eco1 (SIGNOFF OPEN on two tool rows); project checks on the 1.1 layouts passed; two more DRC draws of the ECO slice
+     - +17.5 (slice); +30.6 (top); +14.6 (flat, slow)
      - 0
-     - +4.3
+     - +4.3 (slice); +7.4 (top); +6.2 (flat, fast)
      - not rerun
-     - not run
+     - 0 (slice: 3 draws, at least 82 of 182 windows; top: 360 of 1,798)
      - 16,188 die, frozen; 110 cells added, 102 removed
    * - 015-review-bench
      - bench cases for review rows P3, S3 and P6 and slice mutant 30 (design, bench and slice mutants passed)
