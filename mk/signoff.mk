@@ -3,8 +3,7 @@
 SIGNOFF_THREADS ?= $(THREADS)
 
 # RELEASE=1 applies the release bars at both levels: nothing may be open
-# RECORD=1 writes each run's figures to runs/signoff.csv
-SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
 # Each level of release 1.0 and of ECO 1 is built to GDS, then judged by the sign-off command;
 # the project's own checks of the release 1.1 layouts follow. Every step runs even when an

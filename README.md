@@ -150,7 +150,7 @@ checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing, the test command of `.ci/run`; ends with `N passed, N failed` |
-| `make signoff` | both levels of release 1.0 to GDS and the ECO 1 stage on them, the sign-off command on slice, top, slice_eco1 and top_eco1, the comparison of the 1.1 top with the released one, then the project's own checks on the release 1.1 layouts; `RELEASE=1` applies the release bars, `RECORD=1` writes the figures to runs/signoff.csv |
+| `make signoff` | both levels of release 1.0 to GDS and the ECO 1 stage on them, the sign-off command on slice, top, slice_eco1 and top_eco1, the comparison of the 1.1 top with the released one, then the project's own checks on the release 1.1 layouts; `RELEASE=1` applies the release bars |
 | `make drc-draws` | two further draws of DRC windows at each level, and the windows that all draws cover; `DRC_LEVELS="slice_eco1 top_eco1"` draws those of release 1.1 |
 | `make pll-views` | the PLL's views rebuilt from their generator, which sign-off compares with the committed ones |
 | `make gds-slice views-slice gds-top` | the slice's flow, its views for the top, and the top's flow |
