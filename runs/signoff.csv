@@ -40,8 +40,8 @@ top,bench_window_start_ns,2855
 top,cell_area_um2,2608.29
 top,core_area_um2,175528
 top,die_area_um2,177432
-top,excepted_endpoints,176
-top,exceptions,25
+top,excepted_endpoints,170
+top,exceptions,24
 top,hold_slack_ns,0.007582
 top,max_delays_ns,1.111
 top,period_ns,10
