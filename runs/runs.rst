@@ -284,3 +284,19 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - not rerun
      - unchanged
+   * - 019-release-1.1 (slice_eco1)
+     - release 1.1: make signoff RELEASE=1 from a clean checkout, four levels (slice, top, slice_eco1 SIGNOFF PASS with --release), views
+     - +17.5 (slice_eco1); +20.9 (slice, rebuilt)
+     - 0
+     - +4.3
+     - 0
+     - 0 (37 windows)
+     - 16,188 die (49.6%), frozen
+   * - 019-release-1.1 (top_eco1)
+     - release 1.1: top_eco1 SIGNOFF FAIL on its tool rows (frozen, goals) alone, every other check passed; project checks on the 1.1 layouts passed; two further DRC draws
+     - +30.6 (top_eco1); +14.6 (flat, slow)
+     - 0
+     - +7.4 (top_eco1); +6.2 (flat, fast)
+     - not rerun
+     - 0 (3 draws, at least 721 of 1,798 windows)
+     - 574.9 x 308.6 um die

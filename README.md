@@ -41,25 +41,20 @@ utilization gave at the freeze, and the top's, with two rows of four slices,
 for the PLL, is 574.938 x 308.610 um (177,432 um2). The locked limits hold
 both as goals.
 
-Release 1.1 is being made as ECO 1 on the released layouts: `BAD` and
-`UNKNOWN` stop at 0xFFFF, and `RX` and `TX` keep wrapping (specification,
-ECO 1: saturating error counters). The change stands in `eco/` as patches of
-the RTL and the testbench, applied to a copy, so `rtl/`, the constraints and
-the flow still rebuild release 1.0. Its sign-off configurations are
-signoff/slice_eco1.toml and signoff/top_eco1.toml. Release 1.1 is not signed
-off: its release run from a clean checkout has not been made yet. In run
-014-eco1-slice the ECO stage added 110 cells and removed 102, moved no
-released cell and left the abstract as it was; a whole run of `slice_eco1`
-gave SIGNOFF PASS (setup +17.5 ps, hold +4.3 ps), one of `top_eco1` gave
-SIGNOFF OPEN with every check passed but the two below, and the project's
-checks passed on the release 1.1 layouts (flat setup +14.6 ps, hold
-+6.2 ps). Run 018-function-checks ran the merged benches of slice, top and
-`slice_eco1` through gate-level simulation, coverage, mutants and faults,
-all passing. The top's frozen check cannot run, since the 1.1 top's DEF equals
-the released one and the sign-off command refuses an equal start, and the
-goals on its figures have no figure. Both stand in signoff/pending as tool
-rows, with `make eco1-top-compare` in their place, so the release bars cannot
-pass at `top_eco1` while the command refuses.
+Release 1.1 is ECO 1 on the released layouts: `BAD` and `UNKNOWN` stop at
+0xFFFF, and `RX` and `TX` keep wrapping (specification, ECO 1: saturating
+error counters). The change stands in `eco/` as patches of the RTL and the
+testbench, applied to a copy, so `rtl/`, the constraints and the flow still
+rebuild release 1.0. Its sign-off configurations are signoff/slice_eco1.toml
+and signoff/top_eco1.toml. Release 1.1 is not wholly signed off. Its release
+run from a clean checkout of commit 084ef90, run 019-release-1.1, gave
+SIGNOFF PASS with `--release` at `slice`, `top` and `slice_eco1`, and
+SIGNOFF FAIL at `top_eco1` on its two tool rows alone (every other check of
+`top_eco1` passed), and every project check passed on the 1.1 layouts. The
+top's frozen check cannot run, since the 1.1 top's DEF equals the released one
+and the sign-off command refuses an equal start, and the goals on its figures
+have no figure. Both stand in signoff/pending as tool rows, with `make
+eco1-top-compare` in their place; see Release 1.1 below.
 
 Known weaknesses are listed in doc/design_review.rst. The surviving mutants
 of both levels' draws are named there with the tests that aim at them.
@@ -72,40 +67,43 @@ specification.
 
 ## Targets and results
 
-Runs: `slice` and `top` are the whole sign-off runs of record
-012-release-1.0; `checks` are the project's own checks of `make signoff`
-in the same record, and `views` and `draws` its `make views` and `make
-drc-draws`.
+Runs: `slice`, `top`, `slice_eco1` and `top_eco1` are the whole sign-off
+runs of record 019-release-1.1; `checks` are the project's own checks of
+`make signoff` in the same record, on the release 1.1 layouts (the ECO slice
+in the released top), and `views` its `make views` of release 1.1. `draws`
+are the further DRC draws of records 012-release-1.0 (slice, top),
+014-eco1-slice (slice_eco1) and 019-release-1.1 (top_eco1). Where a figure
+is the same at a level of 1.0 and its ECO level, one is given.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup 35 ps and hold 10 ps of uncertainty | slice: setup +20.9 ps, hold +4.3 ps; top: setup +30.4 ps, hold +7.6 ps; both modes at slow, typical and fast | slice, top |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup 35 ps and hold 10 ps of uncertainty | slice: setup +20.9 ps, hold +4.3 ps; top: setup +30.4 ps, hold +7.6 ps; slice_eco1: setup +17.5 ps, hold +4.3 ps; top_eco1: setup +30.6 ps, hold +7.4 ps; both modes at slow, typical and fast | slice, top, slice_eco1, top_eco1 |
 | modes | func and scan shift with the PLL bypassed | both timed at three corners at each level | slice, top |
 | link port budgets | 445 ps in and out | held by the top's constraints (check sdc passes) | top |
 | scan pin budgets | 50% of their period | held by the top's constraints (check sdc passes) | top |
 | throughput per slice and direction | at least 500 packets per 1,000 cycles | 500, least over slices and directions | slice, top (bench `workload`) |
 | request to grant, payload read to egress | 4 and 7 cycles | asserted in every bench run at RTL and gate level (3 and 5 cycles by the pipeline); a slowed allocator and a late crossbar planted as faults are caught | top (bench, gatesim, faults) |
-| slice utilization | 50% | 49.6% (sign-off and the project's count) | slice, checks |
+| slice utilization | 50% | 49.6% (sign-off and the project's count) | slice, slice_eco1, checks |
 | channels between slices | at most 12 um | 8.48 and 8.91 um | checks |
 | insertion delay, PLL output to every flop and SRAM | at most 595 ps | 533.5 ps at the latest of 48,387 clock pins (flat timing, slow, late) | checks |
 | forwarded link clocks' phase | reported | +62.0 to +73.7 ps after the mean register arrival (slow), +37.5 to +45.3 ps (fast) | checks |
 | SLVT share | at most 32% of cells | 10.0% of a slice, 4.2% of the top, 9.4% overall | checks |
-| static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.32% (VDD) and 0.34% (VSS); top 1.84% (VDD) and 1.75% (VSS) | slice, top |
-| static IR drop, VDDPLL | 2% | 0.89% (sign-off); 0.51% (3.2 mV at 3 mA, the project's analysis) | top, checks |
+| static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.32% (VDD) and 0.34% (VSS); top 1.84% (VDD) and 1.75% (VSS), the same at the ECO levels | slice, top, slice_eco1, top_eco1 |
+| static IR drop, VDDPLL | 2% | 0.89% (sign-off); 0.51% (3.2 mV at 3 mA, the project's analysis) | top, top_eco1, checks |
 | PLL keep-out | no cell, no signal wire below M6 but its pins, no core strap over PLL and halo | 0, 0, 0 | checks |
 | free M6 tracks over a slice for the top | at least a third | 34.9% | checks |
-| slice size | about 24,000 cells planned at 16 connections (at most 72,000 synthesized) | 22,206 synthesized at 32 connections | slice |
+| slice size | about 24,000 cells planned at 16 connections (at most 72,000 synthesized) | 22,206 synthesized at 32 connections; 22,211 with the ECO patch | slice, slice_eco1 |
 | core size | about 210,000 placed cells planned (8 x 24,000 + 16,000) | 246,945 placed: 27,734 in each slice and 25,073 at the top (taps, fill, 48 SRAMs and the PLL apart); 187,902 synthesized | checks (scripts/count_cells.py on the release layouts) |
-| outline | slice at most 16,200 um2, top at most 177,500 um2 (goals) | 16,188 and 177,432 um2 | slice, top |
-| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798); two more draws at each level: 0, at least 81 of 182 and 721 of 1,798 windows covered by the three | slice, top, draws |
-| coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1% | slice, top |
-| mutants caught | 85% of all, 70% in control logic | slice 26 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | slice, top |
-| planted faults | each caught | slice 4 of 4, top 6 of 6 (queue manager assertions, R8 latency) | slice, top |
-| bench time | twelve runs under 40 s together | 37.4 s at the slice level, 37.4 s at the top (machine loaded by the run) | slice, top |
-| flat timing across both levels | no negative slack | func: setup +18.5 ps (slow), hold +6.2 ps (fast); shift: setup +765.3 ps, hold +7.3 ps (fast) | checks |
-| scan shift through every chain | 18 chains intact with lock toggling | passed on the routed layouts, 48,301 scan flops | checks |
+| outline | slice at most 16,200 um2, top at most 177,500 um2 (goals) | 16,188 and 177,432 um2, unchanged by the ECO | slice, top, slice_eco1, top_eco1 |
+| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all four levels); two more draws at each level: 0, at least 81 (slice), 82 (slice_eco1) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three | slice, top, slice_eco1, top_eco1, draws |
+| coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1%; the same at the ECO levels | slice, top, slice_eco1, top_eco1 |
+| mutants caught | 85% of all, 70% in control logic | slice and slice_eco1 26 of 30 and 20 of 20; top and top_eco1 28 of 30 and 20 of 20 | slice, top, slice_eco1, top_eco1 |
+| planted faults | each caught | slice 7 of 7, top 8 of 8 (queue manager assertions, R8 latency, soft reset quiesce, configuration credit, partner reset); slice_eco1 2 of 2 (the wrapping 1.0 counter, an increment winning over a clear) | slice, top, slice_eco1 |
+| bench time | twelve runs under 40 s together | slice 13.6 s, top 13.4 s, slice_eco1 23.5 s, top_eco1 22.4 s (`rtl_simulation_s`) | slice, top, slice_eco1, top_eco1 |
+| flat timing across both levels | no negative slack | func: setup +14.6 ps (slow), hold +6.2 ps (fast); shift: setup +765.3 ps, hold +6.6 ps (fast) | checks |
+| scan shift through every chain | 18 chains intact with lock toggling | passed on the routed layouts, 18 chains | checks |
 | four-state reset | no control output unknown after reset | passed, 913 samples | checks |
-| hand-off views | built and read back at both levels | GDS, LEF, Liberty at three corners, netlists, SPEF at three corners and SDC per mode at each level, all read back; top link ports +273.5 ps in and +228.2 ps out against 445 ps (slow model) | views |
+| hand-off views | built and read back at both levels | GDS, LEF, Liberty at three corners, netlists with supply pins, SPEF at three corners and SDC per mode at each level of 1.1, all read back, each read-back failing on its planted fault; top link ports +273.7 ps in and +228.2 ps out against 445 ps (slow model) | views |
 
 ## Release 1.0
 
@@ -136,6 +134,44 @@ response, which no bench run reaches (review row D1); the read-back of the
 typical and fast timing models, the SDC views and the netlists with supply
 pins. The top's timing models are made in shift mode, since in func the
 core clock starts inside the block.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1: in every slice `BAD` (0x20) and
+`UNKNOWN` (0x21) stop at 0xFFFF until a write clears them, and `RX` and `TX`
+keep wrapping (Noosa-EXP ports and registers, Slice registers). The ECO is a scripted stage
+on the routed slice database (run 014-eco1-slice): 110 cells added, 102
+removed, 0 resized, 0 released cells moved, 296 nets routed again, the
+slice's abstract unchanged; the 1.1 top is the 1.0 top with the ECO slice's
+GDS and Liberty, its DEF equal to the released one. The findings of the 1.0
+review are named in doc/design_review.rst with their tests. Run
+019-release-1.1 is the release run, from a clean checkout of commit 084ef90:
+
+| item | verdict |
+|---|---|
+| sign-off, slice, `--release` | SIGNOFF PASS, 31 checks |
+| sign-off, top, `--release` | SIGNOFF PASS, 32 checks |
+| sign-off, slice_eco1, `--release` | SIGNOFF PASS, 32 checks; frozen figures: 0 cells moved, 110 added (at most 147, the patch's fan-in cones), 0 resized |
+| sign-off, top_eco1, `--release` | SIGNOFF FAIL: 30 checks passed; frozen and goals failed on their tool rows (signoff/pending) |
+| comparison of the 1.1 top with the released one (`make eco1-top-compare`) | DEF equal; in the GDS only the slice's structures differ |
+| project checks on the 1.1 layouts | every check passed (flat timing, insertion delay, Vt mix, keep-out and VDDPLL, M6 band, scan shift through 18 chains, four-state reset) |
+| release 1.0 rebuilt | slice and top DEF and GDS equal those of run 012 (checksums) |
+| hand-off views of 1.1 (`make views`) | every view of both levels built and read back; each read-back failed on its planted fault |
+| further DRC draws of the 1.1 top | 0 markers beyond a stock block's in two more draws; at least 721 of 1,798 windows covered by three |
+| pending items | `top_eco1:frozen` and the four goals on its figures, tool rows |
+
+What is not signed off: `top_eco1`. The sign-off command refuses a frozen
+start whose layout equals the final one, and the 1.1 top keeps the released
+top's layout by design, so the top's frozen check and its goals (no cell
+added, removed or moved, no net rerouted) cannot run; `make
+eco1-top-compare` stands in and passes. The command was tried again in the
+release run and refused again.
+
+What was not checked: DRC outside the drawn windows; the memories and the
+PLL beyond their LEF pins; devices in LVS, since the kit has no LVS deck;
+any path or supply figure through a memory or the PLL beyond their
+single-corner or generated views; the further DRC draws of the ECO slice and
+the merged benches of run 018 were not repeated in the release run.
 
 ## Using the repository
 
