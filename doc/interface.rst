@@ -680,7 +680,10 @@ counted. This holds for the saturating and the wrapping counters alike. A
 write with ``cfg_sel`` high during [k+2, k+3) therefore loses the count of
 that packet. With the configuration unit idle, a counter write request whose
 word 1 is driven during [j, j+1) meets the count of the packet whose word 1
-is driven during [j+3, j+4).
+is driven during [j+3, j+4). A packet whose word 1 the slice drives on the
+transmit link during [m, m+1) is counted in ``TX`` at edge m+1, responses
+included, so the same request meets the ``TX`` count of the packet whose
+word 1 is driven on the transmit link during [j+5, j+6).
 
 .. list-table::
    :header-rows: 1

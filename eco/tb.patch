@@ -19,15 +19,16 @@
    endfunction
  
    // Slice went into reset: every connection is closed
-@@ -96,6 +101,7 @@
+@@ -96,6 +101,8 @@
      core_downs[l]++;
      expect_bad[l] = 0;
      expect_unknown[l] = 0;
 +    expect_rx[l] = 0;
++    expect_tx[l] = 0;
      for (int e = 0; e < ENTRIES; e++) begin
        pc_state[l][e] = P_CLOSED;
        pc_close[l][e] = 1'b0;
-@@ -331,8 +337,10 @@
+@@ -331,8 +338,10 @@
      int t;
      logic [63:0] w0;
  
@@ -40,7 +41,7 @@
        t = inject_tag[l];
        if (!inject_uses_credit[l] || credit[l][t] > 0) begin
          if (inject_uses_credit[l]) begin
-@@ -351,6 +359,8 @@
+@@ -351,6 +360,8 @@
      // configuration packet
      if (cfg_pending[l] && config_credit[l] > 0) begin
        config_credit[l] = 0;
@@ -49,7 +50,7 @@
        pk_class = K_CONFIG;
        pk_kind = cfg_kind[l];
        w0 = {draw(), cfg_word[l]};
-@@ -407,8 +417,53 @@
+@@ -407,8 +418,58 @@
      end
    endfunction
  
@@ -60,8 +61,9 @@
 +      if ((address == R_BAD && expect_bad[l] == COUNTER_MAX) ||
 +          (address == R_UNKNOWN && expect_unknown[l] == COUNTER_MAX))
 +        clear_meetings_full[l]++;
-+      $display("%0.3f ns link %0d: clear of register %02h meets the count of this packet (BAD %04h UNKNOWN %04h RX %04h)",
-+               $realtime, l, address, expect_bad[l], expect_unknown[l], expect_rx[l] % 65536);
++      $display("%0.3f ns link %0d: clear of register %02h meets the count of this packet (BAD %04h UNKNOWN %04h RX %04h TX %04h)",
++               $realtime, l, address, expect_bad[l], expect_unknown[l], expect_rx[l] % 65536,
++               expect_tx[l] % 65536);
 +      return;
 +    end
 +    if (address == R_BAD && expect_bad[l] < COUNTER_MAX)
@@ -70,13 +72,15 @@
 +      expect_unknown[l]++;
 +    else if (address == R_RX)
 +      expect_rx[l]++;
++    else if (address == R_TX)
++      expect_tx[l]++;
 +  endfunction
 +
 +  // Time the clear of a counter write sent ahead of a stream of packets
 +  function automatic void clear_start();
 +    logic [31:0] w;
 +    w = cfg_word[l];
-+    if (w[31:30] != 2'd1 || w[27:24] != 4'(l) || w[23:16] < 8'(R_BAD) || w[23:16] > 8'(R_RX))
++    if (w[31:30] != 2'd1 || w[27:24] != 4'(l) || w[23:16] < 8'(R_BAD) || w[23:16] > 8'(R_TX))
 +      return;
 +    for (int m = 0; m < LINKS; m++)
 +      if (m != l && (cfg_pending[m] || cfg_in_flight[m])) begin
@@ -85,7 +89,7 @@
 +        return;
 +      end
 +    clear_address = w[23:16];
-+    clear_left = CLEAR_MEETS_WORD1;
++    clear_left = (clear_address == R_TX) ? CLEAR_MEETS_TX_WORD1 : CLEAR_MEETS_WORD1;
 +  endfunction
 +
 +  function automatic void clear_counter();
@@ -93,8 +97,10 @@
 +      expect_bad[l] = 0;
 +    else if (clear_address == R_UNKNOWN)
 +      expect_unknown[l] = 0;
-+    else
++    else if (clear_address == R_RX)
 +      expect_rx[l] = 0;
++    else
++      expect_tx[l] = 0;
 +  endfunction
 +
    // Account for a packet whose word 1 goes out now
@@ -103,7 +109,7 @@
      case (pk_class)
        K_DATA: begin
          conn_sent[l][pk_tag]++;
-@@ -425,7 +480,7 @@
+@@ -425,7 +486,7 @@
        K_CONFIG: begin
          cfg_pending[l] = 1'b0;
          if (pk_kind != 0) begin
@@ -112,7 +118,7 @@
            cfg_lost[l]++;
            reissue_left = CONFIG_REISSUE_DELAY;
            if (cfg_open_entry[l] >= 0)
-@@ -435,6 +490,8 @@
+@@ -435,6 +496,8 @@
            cfg_in_flight[l] = 1'b1;
            if (cfg_open_entry[l] >= 0)
              pc_state[l][cfg_open_entry[l]] = P_OPENING;
@@ -121,7 +127,7 @@
          end
        end
        default: begin
-@@ -442,10 +499,7 @@
+@@ -442,10 +505,7 @@
            inject_repeat[l]--;
          else
            inject_request[l] = 1'b0;
@@ -133,7 +139,15 @@
        end
      endcase
    endfunction
-@@ -601,7 +655,15 @@
+@@ -523,6 +583,7 @@
+         tx_word = 1'b1;
+       end else begin
+         tx_word = 1'b0;
++        count_event(R_TX);
+         if (tx_c0[1:0] == 2'b11 && tx_ctrl == 8'hFF)
+           take_response(tx_data);
+         else
+@@ -601,7 +662,15 @@
    endtask
  
    always @(negedge clk) begin
@@ -151,7 +165,7 @@
      tx_outstanding[l] = tx_out;
 --- a/tb/noosa_tb_pkg.sv
 +++ b/tb/noosa_tb_pkg.sv
-@@ -32,6 +32,14 @@
+@@ -32,6 +32,19 @@
    // configuration credit issued again (Noosa-EXP ports and registers, Link protocol)
    localparam int CONFIG_REISSUE_DELAY = 4;
  
@@ -163,47 +177,55 @@
 +  // and registers, Slice registers)
 +  localparam int CLEAR_MEETS_WORD1 = 3;
 +
++  // Cycles from word 1 of a counter write request on the receive link to word 1
++  // of the transmitted packet whose TX count meets the clear, with the
++  // configuration unit idle (Noosa-EXP ports and registers, Slice registers)
++  localparam int CLEAR_MEETS_TX_WORD1 = 5;
++
    // partner entry states
    localparam int P_CLOSED = 0;
    localparam int P_OPENING = 1;
-@@ -199,6 +207,8 @@
+@@ -199,6 +212,9 @@
    int inject_repeat [LINKS];
    int expect_bad [LINKS];
    int expect_unknown [LINKS];
 +  int unsigned expect_rx [LINKS];
++  int unsigned expect_tx [LINKS];
 +  int inject_pause [LINKS];
  
    // configuration requests
    bit cfg_pending [LINKS];
-@@ -210,6 +220,12 @@
+@@ -210,6 +226,13 @@
    logic [31:0] cfg_response [LINKS];
    int cfg_done [LINKS];
    int cfg_lost [LINKS];
 +  bit cfg_ahead [LINKS];
 +  int cfg_gap [LINKS];
 +
-+  // counter clears that met an increment, by link and counter (BAD, UNKNOWN, RX)
-+  int unsigned clear_meetings [LINKS][3];
++  // counter clears that met an increment, by link and counter (BAD, UNKNOWN, RX,
++  // TX), and those of BAD and UNKNOWN at 0xFFFF
++  int unsigned clear_meetings [LINKS][4];
 +  int unsigned clear_meetings_full [LINKS];
  
    // statistics
    int unsigned rx_packets [LINKS];
-@@ -319,6 +335,8 @@
+@@ -319,6 +342,9 @@
        inject_repeat[l] = 0;
        expect_bad[l] = 0;
        expect_unknown[l] = 0;
 +      expect_rx[l] = 0;
++      expect_tx[l] = 0;
 +      inject_pause[l] = 0;
        cfg_pending[l] = 1'b0;
        cfg_word[l] = '0;
        cfg_kind[l] = 0;
-@@ -328,6 +346,11 @@
+@@ -328,6 +354,11 @@
        cfg_response[l] = '0;
        cfg_done[l] = 0;
        cfg_lost[l] = 0;
 +      cfg_ahead[l] = 1'b0;
 +      cfg_gap[l] = 0;
-+      for (int c = 0; c < 3; c++)
++      for (int c = 0; c < 4; c++)
 +        clear_meetings[l][c] = 0;
 +      clear_meetings_full[l] = 0;
        rx_packets[l] = 0;
@@ -211,7 +233,7 @@
        tx_partials[l] = 0;
 --- a/tb/noosa_tb_seq.sv
 +++ b/tb/noosa_tb_seq.sv
-@@ -826,12 +826,78 @@
+@@ -826,12 +826,95 @@
        wind_down("config");
      endtask
  
@@ -226,6 +248,15 @@
 +      if (value != expect_rx[l] % 65536)
 +        error($sformatf("link %0d: %s: RX reads %04h, expected %04h", l, what, value,
 +                        expect_rx[l] % 65536));
++    endtask
++
++    // Read TX, whose value leaves out the response to the read itself
++    static task automatic expect_tx_read(input int l, input string what);
++      int value;
++      reg_read(l, l, R_TX, value);
++      if (value != (expect_tx[l] - 1) % 65536)
++        error($sformatf("link %0d: %s: TX reads %04h, expected %04h", l, what, value,
++                        (expect_tx[l] - 1) % 65536));
 +    endtask
 +
 +    // Post one counter write on every link and wait for the responses
@@ -262,21 +293,29 @@
 +      cycles(4);
 +    endtask
 +
-+    // Require a clear of a saturated counter and a clear of RX that met a count
++    // Require clears that met a count: of BAD or UNKNOWN at 0xFFFF and below it, of
++    // RX, and of TX on every link
 +    static task automatic check_meetings();
 +      int unsigned full;
++      int unsigned below;
 +      int unsigned rx;
 +      full = 0;
++      below = 0;
 +      rx = 0;
 +      for (int l = 0; l < LINKS; l++) begin
-+        $display("link %0d: clears that met a count: BAD %0d, UNKNOWN %0d, RX %0d, at 0xFFFF %0d", l,
-+                 clear_meetings[l][0], clear_meetings[l][1], clear_meetings[l][2],
-+                 clear_meetings_full[l]);
++        $display("link %0d: clears that met a count: BAD %0d, UNKNOWN %0d, RX %0d, TX %0d, at 0xFFFF %0d",
++                 l, clear_meetings[l][0], clear_meetings[l][1], clear_meetings[l][2],
++                 clear_meetings[l][3], clear_meetings_full[l]);
 +        full += clear_meetings_full[l];
++        below += clear_meetings[l][0] + clear_meetings[l][1] - clear_meetings_full[l];
 +        rx += clear_meetings[l][2];
++        if (clear_meetings[l][3] == 0)
++          error($sformatf("link %0d: no clear of TX met a count", l));
 +      end
 +      if (full == 0)
 +        error("no clear of BAD or UNKNOWN at 0xFFFF met a count");
++      if (below == 0)
++        error("no clear of BAD or UNKNOWN below 0xFFFF met a count");
 +      if (rx == 0)
 +        error("no clear of RX met a count");
 +    endtask
@@ -291,7 +330,7 @@
        power_on(60.0);
        open_set(4, 0, 1, 1'b0);
  
-@@ -979,24 +1045,62 @@
+@@ -979,24 +1062,108 @@
          expect_read(l, l, R_UNKNOWN, 0, "UNKNOWN after a write");
        end
  
@@ -302,22 +341,10 @@
 +      $display("%0.0f ns UNKNOWN on even links and BAD on odd links past 0x7FFF", $realtime);
        traffic(M_OFF, PICK_ORDER, 0);
        drain(2000);
--      for (int l = 0; l < LINKS; l++) begin
--        inject_uses_credit[l] = 1'b0;
--        inject_tag[l] = 10'h300 + l;
--        inject_kind[l] = 2 + l % 2;
--        inject_length[l] = l;
--        inject_repeat[l] = 16'h8000 - expect_bad[l];
--        inject_request[l] = 1'b1;
--      end
-       for (int l = 0; l < LINKS; l++)
--        while (inject_request[l])
--          cycles(16);
--      cycles(4);
++      for (int l = 0; l < LINKS; l++)
 +        flood(l, 16'h8000 + 16 - ((l % 2 == 0) ? expect_unknown[l] : expect_bad[l]), 1'b1);
 +      flood_wait();
-       for (int l = 0; l < LINKS; l++)
--        expect_read(l, l, R_BAD, expect_bad[l], "BAD past 0x7FFF");
++      for (int l = 0; l < LINKS; l++)
 +        expect_read(l, l, (l % 2 == 0) ? R_UNKNOWN : R_BAD, 16'h8010, "past 0x7FFF");
 +
 +      // Carry BAD on even links and UNKNOWN on odd links past 0xFFFF, RX wraps
@@ -329,10 +356,16 @@
 +        flood(l, COUNTER_MAX + 64 - ((l % 2 == 0) ? expect_bad[l] : expect_unknown[l]));
 +      end
 +      flood_wait();
-+      for (int l = 0; l < LINKS; l++) begin
+       for (int l = 0; l < LINKS; l++) begin
+-        inject_uses_credit[l] = 1'b0;
+-        inject_tag[l] = 10'h300 + l;
+-        inject_kind[l] = 2 + l % 2;
+-        inject_length[l] = l;
+-        inject_repeat[l] = 16'h8000 - expect_bad[l];
+-        inject_request[l] = 1'b1;
 +        expect_read(l, l, error_counter(l), COUNTER_MAX, "held at 0xFFFF");
 +        expect_rx_read(l, "RX past 0xFFFF");
-+      end
+       end
 +
 +      // Clear BAD or UNKNOWN at 0xFFFF on links 2, 3, 6 and 7
 +      $display("%0.0f ns BAD and UNKNOWN cleared at 0xFFFF", $realtime);
@@ -364,6 +397,56 @@
 +                    "counting again");
 +        expect_rx_read(l, "RX after the stream");
 +      end
++
++      // The same with the roles swapped: BAD or UNKNOWN below 0xFFFF on links 2, 3, 6
++      // and 7, and RX on links 0, 1, 4 and 5
++      $display("%0.0f ns counters cleared below 0xFFFF under a stream of counted packets",
++               $realtime);
++      for (int l = 0; l < LINKS; l++) begin
++        flood(l, 40);
++        cycles(16);
++        cfg_ahead[l] = 1'b1;
++        cfg_gap[l] = CLEAR_MEETS_WORD1 - 2;
++        reg_write(l, l, ((l / 2) % 2 == 1) ? error_counter(l) : R_RX, 16'h0000, status);
++        cfg_ahead[l] = 1'b0;
++        flood_wait();
++        expect_read(l, l, error_counter(l), (l % 2 == 0) ? expect_bad[l] : expect_unknown[l],
++                    "counting again below 0xFFFF");
++        expect_rx_read(l, "RX after the second stream");
++      end
++
++      // TX counts every packet sent since the reset, responses included
++      $display("%0.0f ns TX since the reset", $realtime);
+       for (int l = 0; l < LINKS; l++)
+-        while (inject_request[l])
+-          cycles(16);
+-      cycles(4);
++        expect_tx_read(l, "TX since the reset");
++
++      // Clear TX while each link transmits a packet every second cycle, one link at a
++      // time so that the configuration unit is idle, until a clear meets the count of
++      // a transmitted packet. The link's own sending stops, so that its request can
++      // start in any cycle, and each try starts one cycle later than the one before.
++      $display("%0.0f ns TX cleared under a stream of transmitted packets", $realtime);
++      traffic(M_FULL, PICK_ORDER, 0);
++      cycles(200);
++      for (int l = 0; l < LINKS; l++) begin
++        mode[l] = M_OFF;
++        cycles(16);
++        for (int k = 0; k < 8 && clear_meetings[l][3] == 0; k++) begin
++          cycles(1 + k);
++          cfg_ahead[l] = 1'b1;
++          cfg_gap[l] = 0;
++          reg_write(l, l, R_TX, 16'h0000, status);
++          cfg_ahead[l] = 1'b0;
++        end
++        mode[l] = M_FULL;
++      end
++      traffic(M_OFF, PICK_ORDER, 0);
++      drain(4000);
+       for (int l = 0; l < LINKS; l++)
+-        expect_read(l, l, R_BAD, expect_bad[l], "BAD past 0x7FFF");
++        expect_tx_read(l, "TX after the stream");
 +      check_meetings();
        wind_down("errors");
      endtask

@@ -138,3 +138,18 @@ name = "increment_wins"
 patch = "tests/faults/eco1_increment_wins.patch"
 build = "make eco1-src"
 fails = "bench"
+
+# An increment of TX that wins over a clearing write, under the ECO bench's TX checks
+[[fault]]
+name = "tx_increment_wins"
+patch = "tests/faults/eco1_tx_increment_wins.patch"
+build = "make eco1-src"
+fails = "bench"
+
+# An increment of BAD or UNKNOWN below 0xFFFF that wins over a clearing write, while the clear
+# still wins at 0xFFFF, under the ECO bench's check of a clear below 0xFFFF
+[[fault]]
+name = "increment_wins_below_max"
+patch = "tests/faults/eco1_increment_wins_below_max.patch"
+build = "make eco1-src"
+fails = "bench"
