@@ -66,9 +66,10 @@ views-check-fault``. On links to the 1.0 build this gave the views of
 ``build/views`` byte for byte (run 013-views-readback). On the ECO 1 layouts
 of run 014-eco1-slice every read-back passed (38 steps, 120 s), and each of
 the seven planted faults was caught. The views of release 1.1 are handed off
-only from its release run: in run 019-release-1.1, from a clean checkout of
-commit 084ef90, every view of the ECO slice and the 1.1 top was written and
-read back, and each of the seven planted faults was caught. In that run the
+only from a release run: in runs 019-release-1.1 and
+020-release-1.1-counter-clears, from clean checkouts of commits 084ef90 and
+b764f9c, every view of the ECO slice and the 1.1 top was written and
+read back, and each of the seven planted faults was caught. In both runs the
 1.1 top's link ports have +273.7 ps in and +228.2 ps out against the 445 ps
 budgets (slow model), and the flat timing of the ECO slice in the released
 top has setup +14.6 ps (func, slow) and hold +6.2 ps (func, fast). The

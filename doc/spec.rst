@@ -1056,3 +1056,16 @@ is blocked in the slice's database, so the router cannot use it. The top of
 release 1.1 is the release 1.0 top, with the ECO slice's GDS merged in and its
 Liberty models at the three corners. The top's own cells and wires are not
 touched.
+
+The ECO's testbench patch checks the new rule at the slice's ports, in the
+``errors`` run. It carries ``BAD`` and ``UNKNOWN`` to 0xFFFF and 64 packets
+beyond, takes ``RX`` round 0xFFFF, and clears each counter while packets are
+counted every second cycle. From the latencies in the interface notes, the
+link partner places word 1 of a packet where its count meets the clear: of
+``BAD`` or ``UNKNOWN`` at 0xFFFF and below it, and of ``RX``. It reads ``TX``
+against its own count of every packet sent since the reset, responses
+included, and then clears ``TX`` on each link while the link transmits a
+packet every second cycle, until a clear meets a count. Every counter is read
+back against the partner's exact count, so the run fails if an increment wins
+over a clear in any counter, or if a meeting falls one cycle away from where
+the notes place it.

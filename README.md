@@ -46,8 +46,10 @@ Release 1.1 is ECO 1 on the released layouts: `BAD` and `UNKNOWN` stop at
 error counters). The change stands in `eco/` as patches of the RTL and the
 testbench, applied to a copy, so `rtl/`, the constraints and the flow still
 rebuild release 1.0. Its sign-off configurations are signoff/slice_eco1.toml
-and signoff/top_eco1.toml. Release 1.1 is not wholly signed off. Its release
-run from a clean checkout of commit 084ef90, run 019-release-1.1, gave
+and signoff/top_eco1.toml. Release 1.1 is not wholly signed off. Its latest
+release run, from a clean checkout of commit b764f9c (the ECO bench with
+clears of `TX`, and of `BAD` and `UNKNOWN` below 0xFFFF, at the edge of an
+increment), run 020-release-1.1-counter-clears, gave
 SIGNOFF PASS with `--release` at `slice`, `top` and `slice_eco1`, and
 SIGNOFF FAIL at `top_eco1` on its two tool rows alone (every other check of
 `top_eco1` passed), and every project check passed on the 1.1 layouts. The
@@ -68,11 +70,12 @@ specification.
 ## Targets and results
 
 Runs: `slice`, `top`, `slice_eco1` and `top_eco1` are the whole sign-off
-runs of record 019-release-1.1; `checks` are the project's own checks of
-`make signoff` in the same record, on the release 1.1 layouts (the ECO slice
-in the released top), and `views` its `make views` of release 1.1. `draws`
-are the further DRC draws of records 012-release-1.0 (slice, top),
-014-eco1-slice (slice_eco1) and 019-release-1.1 (top_eco1). Where a figure
+runs of record 020-release-1.1-counter-clears; `checks` are the project's own
+checks of `make signoff` in the same record, on the release 1.1 layouts (the
+ECO slice in the released top), and `views` its `make views` of release 1.1.
+`draws` are the further DRC draws of records 012-release-1.0 (slice, top),
+020-release-1.1-counter-clears (slice_eco1) and 019-release-1.1 (top_eco1,
+the same top layout). Where a figure
 is the same at a level of 1.0 and its ECO level, one is given.
 
 | target (specification) | limit | measured | run |
@@ -98,8 +101,8 @@ is the same at a level of 1.0 and its ECO level, one is given.
 | DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all four levels); two more draws at each level: 0, at least 81 (slice), 82 (slice_eco1) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three | slice, top, slice_eco1, top_eco1, draws |
 | coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1%; the same at the ECO levels | slice, top, slice_eco1, top_eco1 |
 | mutants caught | 85% of all, 70% in control logic | slice and slice_eco1 26 of 30 and 20 of 20; top and top_eco1 28 of 30 and 20 of 20 | slice, top, slice_eco1, top_eco1 |
-| planted faults | each caught | slice 7 of 7, top 8 of 8 (queue manager assertions, R8 latency, soft reset quiesce, configuration credit, partner reset); slice_eco1 2 of 2 (the wrapping 1.0 counter, an increment winning over a clear) | slice, top, slice_eco1 |
-| bench time | twelve runs under 40 s together | slice 13.6 s, top 13.4 s, slice_eco1 23.5 s, top_eco1 22.4 s (`rtl_simulation_s`) | slice, top, slice_eco1, top_eco1 |
+| planted faults | each caught | slice 7 of 7, top 8 of 8 (queue manager assertions, R8 latency, soft reset quiesce, configuration credit, partner reset); slice_eco1 4 of 4 (the wrapping 1.0 counter, an increment winning over a clear in every counter, in `TX` alone, and in `BAD` or `UNKNOWN` below 0xFFFF) | slice, top, slice_eco1 |
+| bench time | twelve runs under 40 s together | slice 15.1 s, top 15.0 s, slice_eco1 27.4 s, top_eco1 22.1 s (`rtl_simulation_s`) | slice, top, slice_eco1, top_eco1 |
 | flat timing across both levels | no negative slack | func: setup +14.6 ps (slow), hold +6.2 ps (fast); shift: setup +765.3 ps, hold +6.6 ps (fast) | checks |
 | scan shift through every chain | 18 chains intact with lock toggling | passed on the routed layouts, 18 chains | checks |
 | four-state reset | no control output unknown after reset | passed, 913 samples | checks |
@@ -145,33 +148,39 @@ removed, 0 resized, 0 released cells moved, 296 nets routed again, the
 slice's abstract unchanged; the 1.1 top is the 1.0 top with the ECO slice's
 GDS and Liberty, its DEF equal to the released one. The findings of the 1.0
 review are named in doc/design_review.rst with their tests. Run
-019-release-1.1 is the release run, from a clean checkout of commit 084ef90:
+019-release-1.1 was the first release run, from a clean checkout of commit
+084ef90. Run 020-release-1.1-counter-clears is the release run of commit
+b764f9c, which adds to the ECO bench a clear of `TX`, and one of `BAD` or
+`UNKNOWN` below 0xFFFF, at the edge of an increment, with two planted faults
+that fail on them; the RTL, constraints, flow and layouts are those of run
+019, and every verdict below is the same in both runs:
 
 | item | verdict |
 |---|---|
 | sign-off, slice, `--release` | SIGNOFF PASS, 31 checks |
 | sign-off, top, `--release` | SIGNOFF PASS, 32 checks |
-| sign-off, slice_eco1, `--release` | SIGNOFF PASS, 32 checks; frozen figures: 0 cells moved, 110 added (at most 147, the patch's fan-in cones), 0 resized |
+| sign-off, slice_eco1, `--release` | SIGNOFF PASS, 32 checks; frozen figures: 0 cells moved, 110 added (at most 147, the patch's fan-in cones), 0 resized; planted faults 4 of 4 (run 020) |
 | sign-off, top_eco1, `--release` | SIGNOFF FAIL: 30 checks passed; frozen and goals failed on their tool rows (signoff/pending) |
 | comparison of the 1.1 top with the released one (`make eco1-top-compare`) | DEF equal; in the GDS only the slice's structures differ |
 | project checks on the 1.1 layouts | every check passed (flat timing, insertion delay, Vt mix, keep-out and VDDPLL, M6 band, scan shift through 18 chains, four-state reset) |
 | release 1.0 rebuilt | slice and top DEF and GDS equal those of run 012 (checksums) |
 | hand-off views of 1.1 (`make views`) | every view of both levels built and read back; each read-back failed on its planted fault |
-| further DRC draws of the 1.1 top | 0 markers beyond a stock block's in two more draws; at least 721 of 1,798 windows covered by three |
+| further DRC draws of the 1.1 top (run 019) | 0 markers beyond a stock block's in two more draws; at least 721 of 1,798 windows covered by three |
+| further DRC draws of the ECO slice (run 020) | 0 markers beyond a stock block's in two more draws; at least 82 of 182 windows covered by three |
 | pending items | `top_eco1:frozen` and the four goals on its figures, tool rows |
 
 What is not signed off: `top_eco1`. The sign-off command refuses a frozen
 start whose layout equals the final one, and the 1.1 top keeps the released
 top's layout by design, so the top's frozen check and its goals (no cell
 added, removed or moved, no net rerouted) cannot run; `make
-eco1-top-compare` stands in and passes. The command was tried again in the
-release run and refused again.
+eco1-top-compare` stands in and passes. The command was tried again in both
+release runs, and alone at the start of run 020, and refused each time.
 
 What was not checked: DRC outside the drawn windows; the memories and the
 PLL beyond their LEF pins; devices in LVS, since the kit has no LVS deck;
 any path or supply figure through a memory or the PLL beyond their
-single-corner or generated views; the further DRC draws of the ECO slice and
-the merged benches of run 018 were not repeated in the release run.
+single-corner or generated views; a counter clear that meets a count while
+the configuration unit serves another link.
 
 ## Using the repository
 
