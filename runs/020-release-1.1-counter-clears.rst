@@ -185,7 +185,28 @@ Further DRC draws of the ECO slice
   drc-windows-fault: the coverage count failed on a missing window, as it must
 
 These are the draws of run 014-eco1-slice made again on the release clone,
-with the same coverage.
+with the same coverage. After them, ``make drc-draws DRC_LEVELS="slice_eco1
+top_eco1" DRC_SEEDS="4 5" SIGNOFF_THREADS=14`` (43 min) drew two further
+seeds at both ECO levels:
+
+::
+
+  drc-draws: slice_eco1, seed 4    PASS drc, 12948 markers in 10 stock rules, not judged
+  drc-draws: top_eco1, seed 4      PASS drc, 300815 markers in 16 stock rules, not judged (1068 s)
+  drc-draws: slice_eco1, seed 5    PASS drc, 12954 markers in 12 stock rules, not judged
+  drc-draws: top_eco1, seed 5      PASS drc, 310109 markers in 17 stock rules, not judged (1178 s)
+  drc_windows: slice_eco1: drc_slice_eco1_seed4: drc pass, 37 windows, 7 not in an earlier draw
+  drc_windows: slice_eco1: drc_slice_eco1_seed5: drc pass, 37 windows, 5 not in an earlier draw
+  drc_windows: slice_eco1: 94 of 182 windows covered (51.6%) by 5 draws
+  drc_windows: top_eco1: drc_top_eco1_seed4: drc pass, 360 windows, 202 not in an earlier draw
+  drc_windows: top_eco1: drc_top_eco1_seed5: drc pass, 360 windows, 166 not in an earlier draw
+  drc_windows: top_eco1: 725 of 1798 windows covered (40.3%) by 3 draws
+  drc_windows: PASS
+  drc-windows-fault: the coverage count failed on a missing window, as it must
+
+The top's count leaves out run 019's seeds 2 and 3, which are not in this
+clone, so the windows covered by all five draws of the 1.1 top are not
+counted here; each of the two sets is a lower bound.
 
 What was not checked
 ====================
@@ -202,5 +223,6 @@ What was not checked
   is not placed: the partner fails the run if another request is pending.
 - DRC ran on draws of 10 um windows, not on the whole die; the memories and
   the PLL are judged by their LEF pins; LVS traced metal and vias with no
-  device extracted. The top's further DRC draws are those of run 019 (at
-  least 721 of 1,798 windows), on the same top layout.
+  device extracted: at least 94 of the ECO slice's 182 windows by five
+  draws, and at least 725 of the 1.1 top's 1,798 by three (run 019's three
+  covered at least 721, on the same top layout).

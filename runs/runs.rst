@@ -301,18 +301,18 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 0 (3 draws, at least 721 of 1,798 windows)
      - 574.9 x 308.6 um die
    * - 020-release-1.1-counter-clears (slice_eco1)
-     - release 1.1 at b764f9c: ECO bench clears TX, and BAD or UNKNOWN below 0xFFFF, at the edge of an increment; make signoff RELEASE=1 from a clean checkout (slice, top, slice_eco1 SIGNOFF PASS with --release; slice_eco1 faults 4 of 4), views, two further slice_eco1 DRC draws
+     - release 1.1 at b764f9c: ECO bench clears TX, and BAD or UNKNOWN below 0xFFFF, at the edge of an increment; make signoff RELEASE=1 from a clean checkout (slice, top, slice_eco1 SIGNOFF PASS with --release; slice_eco1 faults 4 of 4), views, four further slice_eco1 DRC draws
      - +17.5 (slice_eco1); +20.9 (slice, rebuilt)
      - 0
      - +4.3
      - 0
-     - 0 (3 draws, at least 82 of 182 windows)
+     - 0 (5 draws, at least 94 of 182 windows)
      - unchanged
    * - 020-release-1.1-counter-clears (top_eco1)
-     - top_eco1 SIGNOFF FAIL on its tool rows (frozen, goals) alone, every other check passed; project checks on the 1.1 layouts passed with run 019's figures
+     - top_eco1 SIGNOFF FAIL on its tool rows (frozen, goals) alone, every other check passed; project checks on the 1.1 layouts passed with run 019's figures; two further DRC draws
      - +30.6 (top_eco1); +14.6 (flat, slow)
      - 0
      - +7.4 (top_eco1); +6.2 (flat, fast)
      - not rerun
-     - 0 (sign-off draw)
+     - 0 (3 draws, at least 725 of 1,798 windows)
      - unchanged
