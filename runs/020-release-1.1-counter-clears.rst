@@ -204,9 +204,23 @@ seeds at both ECO levels:
   drc_windows: PASS
   drc-windows-fault: the coverage count failed on a missing window, as it must
 
-The top's count leaves out run 019's seeds 2 and 3, which are not in this
-clone, so the windows covered by all five draws of the 1.1 top are not
-counted here; each of the two sets is a lower bound.
+That count left out run 019's seeds 2 and 3, so ``make drc-draws
+DRC_LEVELS=top_eco1 DRC_SEEDS="2 3" SIGNOFF_THREADS=14`` (42 min) drew them
+again on the same top layout. Their marker counts equal run 019's, and the
+five draws of the 1.1 top cover at least 1,000 windows:
+
+::
+
+  drc-draws: top_eco1, seed 2      PASS drc, 308453 markers in 16 stock rules, not judged (1222 s)
+  drc-draws: top_eco1, seed 3      PASS drc, 302700 markers in 17 stock rules, not judged (1242 s)
+  drc_windows: top_eco1: top_eco1: drc pass, 360 windows, 357 not in an earlier draw
+  drc_windows: top_eco1: drc_top_eco1_seed2: drc pass, 360 windows, 196 not in an earlier draw
+  drc_windows: top_eco1: drc_top_eco1_seed3: drc pass, 360 windows, 168 not in an earlier draw
+  drc_windows: top_eco1: drc_top_eco1_seed4: drc pass, 360 windows, 155 not in an earlier draw
+  drc_windows: top_eco1: drc_top_eco1_seed5: drc pass, 360 windows, 124 not in an earlier draw
+  drc_windows: top_eco1: 1000 of 1798 windows covered (55.6%) by 5 draws
+  drc_windows: PASS
+  drc-windows-fault: the coverage count failed on a missing window, as it must
 
 What was not checked
 ====================
@@ -223,6 +237,5 @@ What was not checked
   is not placed: the partner fails the run if another request is pending.
 - DRC ran on draws of 10 um windows, not on the whole die; the memories and
   the PLL are judged by their LEF pins; LVS traced metal and vias with no
-  device extracted: at least 94 of the ECO slice's 182 windows by five
-  draws, and at least 725 of the 1.1 top's 1,798 by three (run 019's three
-  covered at least 721, on the same top layout).
+  device extracted: at least 94 of the ECO slice's 182 windows and 1,000 of
+  the 1.1 top's 1,798 were drawn, each by five draws.

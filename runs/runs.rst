@@ -309,10 +309,10 @@ ideal clocks. Area is that of the cells, taps and memories.
      - 0 (5 draws, at least 94 of 182 windows)
      - unchanged
    * - 020-release-1.1-counter-clears (top_eco1)
-     - top_eco1 SIGNOFF FAIL on its tool rows (frozen, goals) alone, every other check passed; project checks on the 1.1 layouts passed with run 019's figures; two further DRC draws
+     - top_eco1 SIGNOFF FAIL on its tool rows (frozen, goals) alone, every other check passed; project checks on the 1.1 layouts passed with run 019's figures; four further DRC draws
      - +30.6 (top_eco1); +14.6 (flat, slow)
      - 0
      - +7.4 (top_eco1); +6.2 (flat, fast)
      - not rerun
-     - 0 (3 draws, at least 725 of 1,798 windows)
+     - 0 (5 draws, at least 1,000 of 1,798 windows)
      - unchanged

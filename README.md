@@ -98,7 +98,7 @@ is the same at a level of 1.0 and its ECO level, one is given.
 | slice size | about 24,000 cells planned at 16 connections (at most 72,000 synthesized) | 22,206 synthesized at 32 connections; 22,211 with the ECO patch | slice, slice_eco1 |
 | core size | about 210,000 placed cells planned (8 x 24,000 + 16,000) | 246,945 placed: 27,734 in each slice and 25,073 at the top (taps, fill, 48 SRAMs and the PLL apart); 187,902 synthesized | checks (scripts/count_cells.py on the release layouts) |
 | outline | slice at most 16,200 um2, top at most 177,500 um2 (goals) | 16,188 and 177,432 um2, unchanged by the ECO | slice, top, slice_eco1, top_eco1 |
-| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all four levels); two more draws at each level: 0, at least 81 (slice) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three; four more at slice_eco1 and two more at top_eco1 in run 020: 0, at least 94 of 182 by five and 725 of 1,798 by three | slice, top, slice_eco1, top_eco1, draws |
+| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all four levels); two more draws at each level: 0, at least 81 (slice) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three; four more at each ECO level in run 020: 0, at least 94 (slice_eco1) of 182 and 1,000 (top_eco1) of 1,798 by the five | slice, top, slice_eco1, top_eco1, draws |
 | coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1%; the same at the ECO levels | slice, top, slice_eco1, top_eco1 |
 | mutants caught | 85% of all, 70% in control logic | slice and slice_eco1 26 of 30 and 20 of 20; top and top_eco1 28 of 30 and 20 of 20 | slice, top, slice_eco1, top_eco1 |
 | planted faults | each caught | slice 7 of 7, top 8 of 8 (queue manager assertions, R8 latency, soft reset quiesce, configuration credit, partner reset); slice_eco1 4 of 4 (the wrapping 1.0 counter, an increment winning over a clear in every counter, in `TX` alone, and in `BAD` or `UNKNOWN` below 0xFFFF) | slice, top, slice_eco1 |
@@ -166,7 +166,7 @@ that fail on them; the RTL, constraints, flow and layouts are those of run
 | release 1.0 rebuilt | slice and top DEF and GDS equal those of run 012 (checksums) |
 | hand-off views of 1.1 (`make views`) | every view of both levels built and read back; each read-back failed on its planted fault |
 | further DRC draws of the 1.1 top (run 019) | 0 markers beyond a stock block's in two more draws; at least 721 of 1,798 windows covered by three |
-| further DRC draws of the ECO slice and the 1.1 top (run 020) | 0 markers beyond a stock block's in four more draws of the slice and two more of the top; at least 94 of 182 slice windows covered by five, and 725 of 1,798 top windows by three |
+| further DRC draws of the ECO slice and the 1.1 top (run 020) | 0 markers beyond a stock block's in four more draws at each level; at least 94 of 182 slice windows and 1,000 of 1,798 top windows covered by five |
 | pending items | `top_eco1:frozen` and the four goals on its figures, tool rows |
 
 What is not signed off: `top_eco1`. The sign-off command refuses a frozen
