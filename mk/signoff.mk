@@ -91,3 +91,30 @@ drc-windows-fault:
 	  > $(BUILD)/signoff/windows_fault/check.log
 	@grep 'window layouts for' $(BUILD)/signoff/windows_fault/check.log
 	@echo "drc-windows-fault: the coverage count failed on a missing window, as it must"
+
+# Every DRC window in which the ECO changed a cell, a wire or a shape of the slice must be among
+# those that the sign-off run and the further draws of slice_eco1 ran (scripts/eco_windows.py);
+# eco-windows-top carries the same windows into the eight slices of the 1.1 top's GDS and sets
+# them against the draws of top_eco1
+ECO_WINDOWS_START = $(BUILD)/slice/7_route.def
+ECO_WINDOWS_FINAL = $(BUILD)/eco1/slice/7_route.def
+ECO_WINDOWS_ARGS = $(ECO_WINDOWS_START) $(ECO_WINDOWS_FINAL) $(BUILD)/signoff --level slice_eco1 \
+  --gds $(BUILD)/slice/noosa_slice.gds $(BUILD)/eco1/slice/noosa_slice.gds
+
+.PHONY: eco-windows eco-windows-top eco-windows-fault
+eco-windows:
+	python3 scripts/eco_windows.py $(ECO_WINDOWS_ARGS)
+
+eco-windows-top:
+	python3 scripts/eco_windows.py $(ECO_WINDOWS_ARGS) --top-gds $(BUILD)/eco1/top/6_final.gds --top-level top_eco1
+
+# A copy of the ECO DEF with one more wire along the die's bottom row and one up its left column,
+# where the draws seldom fall: the check must name a changed window that was not drawn
+eco-windows-fault:
+	@mkdir -p $(BUILD)/signoff/eco_windows_fault
+	@sed '0,/+ ROUTED /s//+ ROUTED M4 ( 0 500 ) ( 100000000 * )\n      NEW M5 ( 500 0 ) ( * 100000000 )\n      NEW /' \
+	  $(ECO_WINDOWS_FINAL) > $(BUILD)/signoff/eco_windows_fault/7_route.def
+	@! python3 scripts/eco_windows.py $(ECO_WINDOWS_START) $(BUILD)/signoff/eco_windows_fault/7_route.def \
+	  $(BUILD)/signoff --level slice_eco1 > $(BUILD)/signoff/eco_windows_fault/check.log
+	@grep 'was changed and not drawn' $(BUILD)/signoff/eco_windows_fault/check.log | head -3
+	@echo "eco-windows-fault: the check failed on a planted wire in windows that were not drawn, as it must"
