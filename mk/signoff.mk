@@ -108,11 +108,12 @@ eco-windows:
 eco-windows-top:
 	python3 scripts/eco_windows.py $(ECO_WINDOWS_ARGS) --top-gds $(BUILD)/eco1/top/6_final.gds --top-level top_eco1
 
-# A copy of the ECO DEF with one more wire along the die's bottom row and one up its left column,
-# where the draws seldom fall: the check must name a changed window that was not drawn
+# A copy of the ECO DEF whose first signal net gains a wire along the die's bottom row and one
+# up its left column, where the draws seldom fall: the check must name a changed window that
+# was not drawn
 eco-windows-fault:
 	@mkdir -p $(BUILD)/signoff/eco_windows_fault
-	@sed '0,/+ ROUTED /s//+ ROUTED M4 ( 0 500 ) ( 100000000 * )\n      NEW M5 ( 500 0 ) ( * 100000000 )\n      NEW /' \
+	@sed '/^NETS /,/+ ROUTED /s/+ ROUTED /+ ROUTED M4 ( 0 500 ) ( 100000000 * )\n      NEW M5 ( 500 0 ) ( * 100000000 )\n      NEW /' \
 	  $(ECO_WINDOWS_FINAL) > $(BUILD)/signoff/eco_windows_fault/7_route.def
 	@! python3 scripts/eco_windows.py $(ECO_WINDOWS_START) $(BUILD)/signoff/eco_windows_fault/7_route.def \
 	  $(BUILD)/signoff --level slice_eco1 > $(BUILD)/signoff/eco_windows_fault/check.log

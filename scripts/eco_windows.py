@@ -2,8 +2,8 @@
 """DRC windows that an ECO changed, and which of them the sign-off draws covered
 
 Compares the ECO's routed DEF with its start: cells added, removed, moved or
-resized (fill included), and nets whose routing differs (the old and the new
-wires both count). Each change is placed on the sign-off command's grid of
+resized (fill included), and nets or special nets whose routing differs (the
+old and the new wires both count). Each change is placed on the sign-off command's grid of
 windows (at most 10 um, of equal size over the die), and the windows that the
 DRC draws of the level covered (scripts/drc_windows.py) are set against them.
 With --gds, the shapes in which the two GDS layouts differ, layer by layer,
@@ -31,7 +31,10 @@ POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
 def read_def(path):
-    """Return units, die box, components {name: (master, x, y, orient)} and nets {name: wires text}."""
+    """Return units, die box, components {name: (master, x, y, orient)} and nets {name: wires text}.
+
+    Special nets are kept among the nets under the name 'special NAME'.
+    """
     units = die = None
     components = {}
     nets = {}
@@ -51,8 +54,11 @@ def read_def(path):
                     section = "components"
                 elif text.startswith("NETS "):
                     section = "nets"
+                elif text.startswith("SPECIALNETS "):
+                    section = "special"
                 continue
-            if text.startswith("END COMPONENTS") or text.startswith("END NETS"):
+            if text.startswith("END COMPONENTS") or text.startswith("END NETS") or text.startswith("END SPECIALNETS"):
+                current = None
                 section = None
                 continue
             if section == "components":
@@ -68,13 +74,13 @@ def read_def(path):
                     if place is None:
                         raise ValueError(f"{path}: component {name} has no place")
                     components[name] = (master,) + place
-            elif section == "nets":
+            else:
                 if text.startswith("- "):
-                    current = text.split()[1]
+                    current = text.split()[1] if section == "nets" else "special " + text.split()[1]
                     nets[current] = []
                 elif current is None:
                     raise ValueError(f"{path}: a net line before the first net: {text[:60]}")
-                if any(key in text for key in ("ROUTED", "NEW ", "FIXED", "COVER")):
+                if any(key in text for key in ("ROUTED", "NEW ", "FIXED", "COVER", "RECT", "POLYGON")):
                     nets[current].append(text)
     if units is None or die is None:
         raise ValueError(f"{path}: no UNITS or DIEAREA")
