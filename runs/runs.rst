@@ -316,3 +316,19 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - 0 (5 draws, at least 1,000 of 1,798 windows)
      - unchanged
+   * - 021-eco-drc-windows (slice_eco1)
+     - 30 further DRC draws of the ECO slice on run 020's layouts; make eco-windows: every one of the 27 windows that the ECO changed drawn; frozen check of top_eco1 tried again, refused
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - 0 (35 draws, at least 132 of 182 windows; all 27 changed)
+     - unchanged
+   * - 021-eco-drc-windows (top_eco1)
+     - 8 further DRC draws of the 1.1 top; make eco-windows-top FAIL: 169 of the 208 top windows holding a slice change drawn
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - 0 (13 draws, at least 1,491 of 1,798 windows)
+     - unchanged

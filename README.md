@@ -56,7 +56,11 @@ SIGNOFF FAIL at `top_eco1` on its two tool rows alone (every other check of
 top's frozen check cannot run, since the 1.1 top's DEF equals the released one
 and the sign-off command refuses an equal start, and the goals on its figures
 have no figure. Both stand in signoff/pending as tool rows, with `make
-eco1-top-compare` in their place; see Release 1.1 below.
+eco1-top-compare` in their place; see Release 1.1 below. Run
+021-eco-drc-windows drew further DRC windows on run 020's layouts: every
+window in which the ECO changed the slice has been drawn and is clean
+(`make eco-windows`), while 39 of the 208 windows of the 1.1 top that hold a
+slice change have not (`make eco-windows-top` fails, a listed miss).
 
 Known weaknesses are listed in doc/design_review.rst. The surviving mutants
 of both levels' draws are named there with the tests that aim at them.
@@ -98,7 +102,7 @@ is the same at a level of 1.0 and its ECO level, one is given.
 | slice size | about 24,000 cells planned at 16 connections (at most 72,000 synthesized) | 22,206 synthesized at 32 connections; 22,211 with the ECO patch | slice, slice_eco1 |
 | core size | about 210,000 placed cells planned (8 x 24,000 + 16,000) | 246,945 placed: 27,734 in each slice and 25,073 at the top (taps, fill, 48 SRAMs and the PLL apart); 187,902 synthesized | checks (scripts/count_cells.py on the release layouts) |
 | outline | slice at most 16,200 um2, top at most 177,500 um2 (goals) | 16,188 and 177,432 um2, unchanged by the ECO | slice, top, slice_eco1, top_eco1 |
-| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all four levels); two more draws at each level: 0, at least 81 (slice) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three; four more at each ECO level in run 020: 0, at least 94 (slice_eco1) of 182 and 1,000 (top_eco1) of 1,798 by the five | slice, top, slice_eco1, top_eco1, draws |
+| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all four levels); two more draws at each level: 0, at least 81 (slice) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three; four more at each ECO level in run 020: 0, at least 94 (slice_eco1) of 182 and 1,000 (top_eco1) of 1,798 by the five; in run 021, 30 more of slice_eco1 and 8 more of top_eco1: 0, at least 132 of 182 by 35 and 1,491 of 1,798 by 13; every one of the 27 slice windows that the ECO changed drawn, and 169 of the 208 top windows that hold a slice change | slice, top, slice_eco1, top_eco1, draws, eco-windows |
 | coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1%; the same at the ECO levels | slice, top, slice_eco1, top_eco1 |
 | mutants caught | 85% of all, 70% in control logic | slice and slice_eco1 26 of 30 and 20 of 20; top and top_eco1 28 of 30 and 20 of 20 | slice, top, slice_eco1, top_eco1 |
 | planted faults | each caught | slice 7 of 7, top 8 of 8 (queue manager assertions, R8 latency, soft reset quiesce, configuration credit, partner reset); slice_eco1 4 of 4 (the wrapping 1.0 counter, an increment winning over a clear in every counter, in `TX` alone, and in `BAD` or `UNKNOWN` below 0xFFFF) | slice, top, slice_eco1 |
@@ -167,6 +171,7 @@ that fail on them; the RTL, constraints, flow and layouts are those of run
 | hand-off views of 1.1 (`make views`) | every view of both levels built and read back; each read-back failed on its planted fault |
 | further DRC draws of the 1.1 top (run 019) | 0 markers beyond a stock block's in two more draws; at least 721 of 1,798 windows covered by three |
 | further DRC draws of the ECO slice and the 1.1 top (run 020) | 0 markers beyond a stock block's in four more draws at each level; at least 94 of 182 slice windows and 1,000 of 1,798 top windows covered by five |
+| further DRC draws and the windows the ECO changed (run 021) | 0 markers beyond a stock block's in 30 more slice draws and 8 more top draws; at least 132 of 182 slice windows by 35 draws and 1,491 of 1,798 top windows by 13; `make eco-windows` PASS: all 27 slice windows that the ECO changed drawn; `make eco-windows-top` FAIL: 169 of the 208 top windows that hold a slice change drawn, 39 not |
 | pending items | `top_eco1:frozen` and the four goals on its figures, tool rows |
 
 What is not signed off: `top_eco1`. The sign-off command refuses a frozen
@@ -174,13 +179,20 @@ start whose layout equals the final one, and the 1.1 top keeps the released
 top's layout by design, so the top's frozen check and its goals (no cell
 added, removed or moved, no net rerouted) cannot run; `make
 eco1-top-compare` stands in and passes. The command was tried again in both
-release runs, and alone at the start of run 020, and refused each time.
+release runs, alone at the start of run 020 and again in run 021, and refused
+each time; in run 021 a start given as the released top's routed database in
+place of its DEF could not be read by the command's own OpenROAD (an older
+database schema), so the DEF stays the start.
 
-What was not checked: DRC outside the drawn windows; the memories and the
-PLL beyond their LEF pins; devices in LVS, since the kit has no LVS deck;
-any path or supply figure through a memory or the PLL beyond their
-single-corner or generated views; a counter clear that meets a count while
-the configuration unit serves another link.
+What was not checked: DRC outside the drawn windows, among them 39 windows
+of the 1.1 top that hold a change of a slice (run 021; every changed window
+of the slice itself was drawn); the memories and the PLL beyond their LEF
+pins; devices in LVS, since the kit has no LVS deck; any path or supply
+figure through a memory or the PLL beyond their single-corner or generated
+views; a counter clear that meets a count while the configuration unit
+serves another link, since the specification leaves the order of requests
+free (Noosa-EXP ports and registers, Configuration access) and the bench
+cannot place the meeting.
 
 ## Using the repository
 
@@ -196,7 +208,8 @@ checkout.
 |---|---|
 | `make ci` | the checks of every landing, the test command of `.ci/run`; ends with `N passed, N failed` |
 | `make signoff` | both levels of release 1.0 to GDS and the ECO 1 stage on them, the sign-off command on slice, top, slice_eco1 and top_eco1, the comparison of the 1.1 top with the released one, then the project's own checks on the release 1.1 layouts; `RELEASE=1` applies the release bars |
-| `make drc-draws` | two further draws of DRC windows at each level, and the windows that all draws cover; `DRC_LEVELS="slice_eco1 top_eco1"` draws those of release 1.1 |
+| `make drc-draws` | two further draws of DRC windows at each level, and the windows that all draws cover; `DRC_LEVELS="slice_eco1 top_eco1"` draws those of release 1.1, `DRC_SEEDS` names the seeds |
+| `make eco-windows` | checks that every DRC window in which the ECO changed a cell, wire or shape of the slice was drawn by slice_eco1's draws; `make eco-windows-top` carries those windows into the 1.1 top's eight slices against top_eco1's draws; `make eco-windows-fault` plants a wire that the check must fail on |
 | `make pll-views` | the PLL's views rebuilt from their generator, which sign-off compares with the committed ones |
 | `make gds-slice views-slice gds-top` | the slice's flow, its views for the top, and the top's flow |
 | `make views` | the hand-off views of both levels under `build/views/`, from the routed databases, each read back (integration notes, Hand-off views); `VIEW_SLICE_BUILD=build/eco1/slice VIEW_TOP_GDS=build/eco1/top/6_final.gds` writes those of release 1.1 |
