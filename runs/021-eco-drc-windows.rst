@@ -17,8 +17,8 @@ Where it ran
 
 On the release clone of run 020 (commit b764f9c, with its build folder and
 its sign-off and DRC folders), moved forward by ``git pull`` to commit
-01065e5, which adds only ``scripts/eco_windows.py`` and its make
-targets. The layouts are those of run 020: the 1.0 slice and top rebuilt from
+01065e5, which adds to b764f9c the records of run 020 (documents only) and
+``scripts/eco_windows.py`` with its make targets. The layouts are those of run 020: the 1.0 slice and top rebuilt from
 the release sources, the ECO slice and the 1.1 top.
 
 The frozen check of the top, once more
@@ -33,8 +33,8 @@ whole chain from the cache took under a minute), at 22:09 UTC on
           error run: frozen.start is the final layout itself
 
 The command (version 1.6d, unchanged) still refuses it. The start was then
-given once as the released top's routed database in place of its DEF, in a
-copy of the configuration that was not kept: the command's own OpenROAD
+given once as the released top's routed database in place of its DEF, by
+an edit of signoff/top_eco1.toml for that one run, then undone: the command's own OpenROAD
 cannot read the layout tool's database ("incompatible database schema
 revision 0.139 > 0.129"), so the DEF stays the start. The four goals on the
 frozen figures have no figure either. The rows stay in signoff/pending as
