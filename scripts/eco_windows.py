@@ -157,10 +157,11 @@ def gds_instances(path, master):
 
 
 def draws_covered(root, level):
-    """Return the windows that a level's draws ran, the number of draws and whether each read and passed."""
+    """Return the windows that a level's draws ran, the number of draws read and whether each read and passed."""
     folders = [root / level] + sorted(root.glob(f"drc_{level}_seed*"))
     covered = set()
     good = True
+    read = 0
     for folder in folders:
         try:
             status, ran, total, indices = drc_windows.draw_of(folder)
@@ -168,11 +169,13 @@ def draws_covered(root, level):
             print(f"eco_windows: {error}")
             good = False
             continue
+        read += 1
         if status != "pass":
             print(f"eco_windows: {folder.name}: drc {status}")
             good = False
         covered |= indices
-    return covered, len(folders), good
+    # Only the draws that were read count, so a draw still running or left unfinished adds none
+    return covered, read, good
 
 
 def windows_of(box, die):
