@@ -332,3 +332,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - 0 (13 draws, at least 1,491 of 1,798 windows)
      - unchanged
+   * - 022-top-drc-draws (top_eco1)
+     - 11 further DRC draws of the 1.1 top (seeds 14 to 24) on run 020's layouts; make eco-windows-top FAIL: 198 of the 208 top windows holding a slice change drawn, 10 not; frozen check of top_eco1 tried again, refused
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - 0 (24 draws, at least 1,704 of 1,798 windows)
+     - unchanged
