@@ -340,3 +340,11 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - 0 (24 draws, at least 1,704 of 1,798 windows)
      - unchanged
+   * - 023-top-drc-draws (top_eco1)
+     - 11 further DRC draws of the 1.1 top (seeds 25 to 35) on run 020's layouts; make eco-windows-top FAIL: 206 of the 208 top windows holding a slice change drawn, 2 not; frozen check of top_eco1 tried again, refused
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - 0 (35 draws, at least 1,747 of 1,798 windows)
+     - unchanged

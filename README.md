@@ -59,10 +59,10 @@ have no figure. Both stand in signoff/pending as tool rows, with `make
 eco1-top-compare` in their place; see Release 1.1 below. Run
 021-eco-drc-windows drew further DRC windows on run 020's layouts: every
 window in which the ECO changed the slice has been drawn and is clean
-(`make eco-windows`). Run 022-top-drc-draws made eleven more DRC draws of
-the 1.1 top: 198 of the 208 windows of the top that hold a slice change have
-been drawn and are clean, and 10 have not (`make eco-windows-top` fails, a
-listed miss).
+(`make eco-windows`). Runs 022-top-drc-draws and 023-top-drc-draws made
+22 more DRC draws of the 1.1 top: 206 of the 208 windows of the top that
+hold a slice change have been drawn and are clean, and 2 have not (`make
+eco-windows-top` fails, a listed miss).
 
 Known weaknesses are listed in doc/design_review.rst. The surviving mutants
 of both levels' draws are named there with the tests that aim at them.
@@ -104,7 +104,7 @@ is the same at a level of 1.0 and its ECO level, one is given.
 | slice size | about 24,000 cells planned at 16 connections (at most 72,000 synthesized) | 22,206 synthesized at 32 connections; 22,211 with the ECO patch | slice, slice_eco1 |
 | core size | about 210,000 placed cells planned (8 x 24,000 + 16,000) | 246,945 placed: 27,734 in each slice and 25,073 at the top (taps, fill, 48 SRAMs and the PLL apart); 187,902 synthesized | checks (scripts/count_cells.py on the release layouts) |
 | outline | slice at most 16,200 um2, top at most 177,500 um2 (goals) | 16,188 and 177,432 um2, unchanged by the ECO | slice, top, slice_eco1, top_eco1 |
-| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all four levels); two more draws at each level: 0, at least 81 (slice) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three; four more at each ECO level in run 020: 0, at least 94 (slice_eco1) of 182 and 1,000 (top_eco1) of 1,798 by the five; in run 021, 30 more of slice_eco1 and 8 more of top_eco1: 0, at least 132 of 182 by 35 and 1,491 of 1,798 by 13; in run 022, 11 more of top_eco1: 0, at least 1,704 of 1,798 by 24; every one of the 27 slice windows that the ECO changed drawn, and 198 of the 208 top windows that hold a slice change | slice, top, slice_eco1, top_eco1, draws, eco-windows |
+| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all four levels); two more draws at each level: 0, at least 81 (slice) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three; four more at each ECO level in run 020: 0, at least 94 (slice_eco1) of 182 and 1,000 (top_eco1) of 1,798 by the five; in run 021, 30 more of slice_eco1 and 8 more of top_eco1: 0, at least 132 of 182 by 35 and 1,491 of 1,798 by 13; in run 022, 11 more of top_eco1: 0, at least 1,704 of 1,798 by 24; in run 023, 11 more of top_eco1: 0, at least 1,747 of 1,798 by 35; every one of the 27 slice windows that the ECO changed drawn, and 206 of the 208 top windows that hold a slice change | slice, top, slice_eco1, top_eco1, draws, eco-windows |
 | coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1%; the same at the ECO levels | slice, top, slice_eco1, top_eco1 |
 | mutants caught | 85% of all, 70% in control logic | slice and slice_eco1 26 of 30 and 20 of 20; top and top_eco1 28 of 30 and 20 of 20 | slice, top, slice_eco1, top_eco1 |
 | planted faults | each caught | slice 7 of 7, top 8 of 8 (queue manager assertions, R8 latency, soft reset quiesce, configuration credit, partner reset); slice_eco1 4 of 4 (the wrapping 1.0 counter, an increment winning over a clear in every counter, in `TX` alone, and in `BAD` or `UNKNOWN` below 0xFFFF) | slice, top, slice_eco1 |
@@ -175,6 +175,7 @@ that fail on them; the RTL, constraints, flow and layouts are those of run
 | further DRC draws of the ECO slice and the 1.1 top (run 020) | 0 markers beyond a stock block's in four more draws at each level; at least 94 of 182 slice windows and 1,000 of 1,798 top windows covered by five |
 | further DRC draws and the windows the ECO changed (run 021) | 0 markers beyond a stock block's in 30 more slice draws and 8 more top draws; at least 132 of 182 slice windows by 35 draws and 1,491 of 1,798 top windows by 13; `make eco-windows` PASS: all 27 slice windows that the ECO changed drawn; `make eco-windows-top` FAIL: 169 of the 208 top windows that hold a slice change drawn, 39 not |
 | further DRC draws of the 1.1 top (run 022) | 0 markers beyond a stock block's in 11 more top draws (seeds 14 to 24); at least 1,704 of 1,798 top windows by 24 draws; `make eco-windows-top` FAIL: 198 of the 208 top windows that hold a slice change drawn, 10 not |
+| further DRC draws of the 1.1 top (run 023) | 0 markers beyond a stock block's in 11 more top draws (seeds 25 to 35); at least 1,747 of 1,798 top windows by 35 draws; `make eco-windows-top` FAIL: 206 of the 208 top windows that hold a slice change drawn, 2 not, (25, 9) and (38, 23) |
 | pending items | `top_eco1:frozen` and the four goals on its figures, tool rows |
 
 What is not signed off: `top_eco1`. The sign-off command refuses a frozen
@@ -182,13 +183,13 @@ start whose layout equals the final one, and the 1.1 top keeps the released
 top's layout by design, so the top's frozen check and its goals (no cell
 added, removed or moved, no net rerouted) cannot run; `make
 eco1-top-compare` stands in and passes. The command was tried again alone at
-the start of release run 020 and again in runs 021 and 022, and refused
+the start of release run 020 and again in runs 021, 022 and 023, and refused
 each time; in run 021 a start given as the released top's routed database in
 place of its DEF could not be read by the command's own OpenROAD (an older
 database schema), so the DEF stays the start.
 
-What was not checked: DRC outside the drawn windows, among them 10 windows
-of the 1.1 top that hold a change of a slice (run 022; every changed window
+What was not checked: DRC outside the drawn windows, among them 2 windows
+of the 1.1 top that hold a change of a slice (run 023; every changed window
 of the slice itself was drawn); the memories and the PLL beyond their LEF
 pins; devices in LVS, since the kit has no LVS deck; any path or supply
 figure through a memory or the PLL beyond their single-corner or generated
