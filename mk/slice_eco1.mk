@@ -44,9 +44,9 @@ eco1-slice: $(ECO1_SLICE)/noosa_slice.gds
 
 $(ECO1_SLICE)/eco.key: $(ECO1_BUILD)/cones.tcl FORCE
 	@test -f $(SLICE_BUILD)/7_route.odb || { echo "eco1: no routed slice in $(SLICE_BUILD); run make route-slice first"; exit 1; }
-	$(call content_key,$(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef $< $(SLICE_SDC) $(SLICE_FLOW)/libs.tcl flow/eco/slice.tcl,)
+	$(call content_key,$(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef $< $(SLICE_SDC) $(SLICE_FLOW)/libs.tcl flow/eco/slice.tcl,ECO_PREFIX=eco1)
 $(ECO1_SLICE)/7_route.odb $(ECO1_SLICE)/7_route.def $(ECO1_SLICE)/7_route.spef &: $(ECO1_SLICE)/eco.key
-	$(call layout,flow/eco/slice.tcl,$(ECO1_SLICE)/logs/eco.log,SLICE_BUILD=$(ECO1_SLICE) SLICE_SDC=$(SLICE_SDC) ECO_START=$(SLICE_BUILD)/7_route.odb ECO_START_SPEF=$(SLICE_BUILD)/7_route.spef ECO_CONES=$(ECO1_BUILD)/cones.tcl)
+	$(call layout,flow/eco/slice.tcl,$(ECO1_SLICE)/logs/eco.log,SLICE_BUILD=$(ECO1_SLICE) SLICE_SDC=$(SLICE_SDC) ECO_START=$(SLICE_BUILD)/7_route.odb ECO_START_SPEF=$(SLICE_BUILD)/7_route.spef ECO_CONES=$(ECO1_BUILD)/cones.tcl ECO_PREFIX=eco1)
 	@grep '^eco:' $(ECO1_SLICE)/logs/eco.log
 
 $(ECO1_SLICE)/noosa_slice.gds: $(ECO1_SLICE)/7_route.def $(SLICE_FLOW)/gds.py

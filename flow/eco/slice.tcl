@@ -208,8 +208,8 @@ proc resolve {net} {
     }
     lassign [dict get $new_driver $net] name master output pins
     set master_object [[ord::get_db] findMaster $master]
-    set inst [odb::dbInst_create $block $master_object "eco1_$name"]
-    set output_net [odb::dbNet_create $block "eco1_$net"]
+    set inst [odb::dbInst_create $block $master_object "$::env(ECO_PREFIX)_$name"]
+    set output_net [odb::dbNet_create $block "$::env(ECO_PREFIX)_$net"]
     foreach {pin pin_net} $pins {
         if {$pin eq $output} {
             [$inst findITerm $pin] connect $output_net
