@@ -425,8 +425,11 @@ Reset and PLL bring-up
    The reference domain leaves reset after two ``ref_clk`` edges, and the PLL
    runs with ``DIV`` = 9, ``TRIM`` = 0 and ``BYPASS`` = 0, which gives 900 MHz
    from 100 MHz.
-#. Wait for ``LOCK``. The PLL's behavioural model raises it after 16
-   ``ref_clk`` edges. The lock time of the PLL itself is not given in the
+#. Wait for ``LOCK``. The PLL's behavioural model raises it at the 16th
+   ``ref_clk`` edge with ``DIV`` and ``BYPASS`` unchanged, counting the first
+   edge that sees their present values. After power-up the reference domain
+   holds ``DIV`` at 9 from its first ``ref_clk`` edge, even with ``rst_n``
+   low. The lock time of the PLL itself is not given in the
    project and must be taken from its data sheet.
 #. Two ``core_clk`` edges after ``LOCK`` rises, the core reset synchronizer
    releases and ``port_en`` rises. The slices' registered reset follows one
@@ -439,12 +442,13 @@ Reset and PLL bring-up
    is opened by a packet sent on link n, and the response is sent back on the
    same link.
 
-A write to ``PLL_CTRL`` that changes ``DIV`` makes the PLL lose lock, which
-resets the whole core. Wait for ``link<n>_up`` to rise again and configure
-the slices anew. A write to ``SOFT_RESET`` on any link resets the core in the
-same way but keeps the PLL locked, and the links see ``up`` fall at a clock
-edge at least 4 core cycles before the core reset. The top ``STATUS``
-register shows ``LOCK`` and whether a ``PLL_CTRL`` handshake is still busy.
+A write to ``PLL_CTRL`` that changes ``DIV`` or ``BYPASS`` makes the PLL lose
+lock, which resets the whole core. Wait for ``link<n>_up`` to rise again and
+configure the slices anew. A write to ``SOFT_RESET`` on any link resets the
+core in the same way but keeps the PLL locked, and the links see ``up`` fall
+at a clock edge at least 4 core cycles before the core reset. The top
+``STATUS`` register shows ``LOCK`` and whether a ``PLL_CTRL`` handshake is
+still busy.
 
 
 Test mode and scan

@@ -419,21 +419,27 @@ after the response to the request being served. An EOC on an OPEN
 connection is queued, sets the connection to CLOSING and cancels its unspent
 credits. Packets on its tag after the EOC are dropped as unknown.
 
+A packet whose word 1 is driven during [k, k+1) is written into the memories
+at edge k+3, or k+4 when a read of the same pair takes place in that cycle,
+and ``FREE`` counts it from k+3.
+
 Credits are issued only while ``up`` and ``partner_up`` are high. The
 configuration credit (tag 0x3FF) has priority. It is issued once after
-``partner_up`` rises, again each time this slice has sent word 1 of a
-configuration response, and again when a configuration packet is dropped as
-malformed, so each link has at most one configuration packet in flight.
-After a malformed configuration packet whose word 1 is driven during
-[k, k+1), the configuration credit is driven during [k+4, k+5). The ingress
-registers word 1 at k+1 and the drop at k+2, the queue manager takes the
-credit back at k+3, and the credit register loads it at k+4, since the
-configuration credit has priority over every other credit. The
-first credit of a newly opened connection comes at the earliest two cycles
-after word 1 of its OK response has been driven on the transmit link, or two
-cycles after its tail buffer is written when the response left first.
-Connection credits are issued for OPEN connections by the rules in
-Noosa-EXP specification, Connections, credits and lending.
+``partner_up`` rises, or, while a configuration request of this link is
+outstanding (in the request register, being served, or its response waiting in
+the egress), once its response has been sent. It is issued again each time
+this slice has sent word 1 of a configuration response, and again when a
+configuration packet is dropped as malformed, so each link has at most one
+configuration packet in flight. After a malformed configuration packet whose
+word 1 is driven during [k, k+1), the configuration credit is driven during
+[k+4, k+5). The ingress registers word 1 at k+1 and the drop at k+2, the queue
+manager takes the credit back at k+3, and the credit register loads it at k+4,
+since the configuration credit has priority over every other credit. The first
+credit of a newly opened connection comes at the earliest two cycles after
+word 1 of its OK response has been driven on the transmit link, or two cycles
+after its tail buffer is written when the response left first. Connection
+credits are issued for OPEN connections by the rules in Noosa-EXP
+specification, Connections, credits and lending.
 
 Transmit direction
 ------------------
@@ -443,7 +449,10 @@ high, and only while it holds a transmit credit. Each ``tx_credit`` pulse adds
 one credit, and each packet uses one. The slice counts its transmit credits
 in 8 bits, so the partner must never hold more than 255 transmit credits for
 it. Packets are sent in the order in which they entered the egress buffer. A
-pending configuration response is sent ahead of buffered packets.
+pending configuration response is sent ahead of buffered packets. With
+``cfg_rsp_valid`` high during [r, r+1), a buffered packet whose word 0 is
+driven during [r+1, r+2) or earlier goes first, and every later one waits
+behind the response.
 
 Status and reset rules
 ----------------------
@@ -493,8 +502,9 @@ The partner must keep the following rules.
        credit of a newly opened tag follows its OK response.
    * - partner drives ``partner_up`` low
      - Discard any credit or word that the slice drives while ``partner_up`` is
-       low. Every packet that the slice has not taken whole (word 1 driven
-       while ``partner_up`` was high) is discarded by the slice, and its credit
+       low, and drive no ``tx_credit`` while it is low. Every packet that the
+       slice has not taken whole (word 1 driven while ``partner_up`` was
+       high) is discarded by the slice, and its credit
        is cancelled. Send such packets again, in order, with new credits.
    * - partner comes out of its own reset
      - Read back every ``CONN`` register of the slice before opening or
@@ -630,10 +640,10 @@ Request and response words
      - write data
      - read data for a read, written data for a write
 
-A request with op 0 or 3, or a target above 8, gets status 2, and its
-response [15:0] is not checked. A connection write (target 0 to 7, address
-below 0x20) whose target is not the originating slice gets status 1 and
-changes nothing. The rule does not apply to the top's registers, whose
+A request with op 0 or 3, or a target above 8, makes no access and gets status
+2, and its response [15:0] is not checked. A connection write (target 0 to 7,
+address below 0x20) whose target is not the originating slice gets status 1
+and changes nothing. The rule does not apply to the top's registers, whose
 addresses are also below 0x20.
 
 Configuration packets
@@ -698,10 +708,10 @@ word 1 is driven on the transmit link during [j+5, j+6).
      - ``CONN[i]``
      - R/W
      - 0
-     - write: [15] open, [12:10] destination, [9:0] tag. Read: [15] OPENING
-       or OPEN, [14] CLOSING, [12:10] destination, [9:0] tag, [13] zero.
-       Mapped for i < ``CONNECTIONS``. A CLOSED entry reads the tag and
-       destination of its last open, and 0 after a core reset.
+     - write: [15] open, [14:13] ignored, [12:10] destination, [9:0] tag.
+       Read: [15] OPENING or OPEN, [14] CLOSING, [12:10] destination, [9:0]
+       tag, [13] zero. Mapped for i < ``CONNECTIONS``. A CLOSED entry reads
+       the tag and destination of its last open, and 0 after a core reset.
    * - 0x20
      - ``BAD``
      - R/clear
@@ -760,7 +770,8 @@ Top registers (target 8)
      - ``PLL_CTRL``
      - R/W
      - 0x0009
-     - [5:0] ``DIV``, [9:6] ``TRIM``, [10] ``BYPASS``. A write waits
+     - [5:0] ``DIV``, [9:6] ``TRIM``, [10] ``BYPASS``. [15:11] read 0, and
+       writes to them are ignored. A write waits
        while ``STATUS[1]`` is 1, then starts the handshake to the reference
        domain and is answered at once. A read returns a core-side copy,
        loaded from the reference-domain registers in every cycle in which
@@ -788,8 +799,9 @@ nothing and gets status 0. Since the copy of ``PLL_CTRL`` is reset with the
 core, it reads 0x0009 for one cycle after a core reset and then shows the
 reference-domain registers again.
 
-A change of ``DIV`` makes the PLL lose lock, which resets the core (see
-Reset of each domain alone). In mode ``func`` the PLL inputs ``DIV``, ``TRIM``
+A change of ``DIV`` or ``BYPASS`` makes the PLL lose lock, which resets the
+core (see Reset of each domain alone). A change of ``TRIM`` alone keeps the
+lock. In mode ``func`` the PLL inputs ``DIV``, ``TRIM``
 and ``BYPASS`` are driven from the reference-domain registers, so they carry
 the value that ``PLL_CTRL`` reads whenever no handshake is busy. In mode
 ``shift`` the PLL inputs are held at ``BYPASS`` = 1, ``DIV`` = 9 and
@@ -897,6 +909,8 @@ Concurrent requests
        packet whose word 1 was loaded before the first edge that samples
        ``partner_up`` low counts as sent.
    * - ``tx_credit`` in the first cycle with ``up`` high
+     - Counted.
+   * - ``tx_credit`` in the first cycle with ``partner_up`` high again
      - Counted.
 
 Points that this document leaves open are listed in Noosa-EXP design review,

@@ -444,17 +444,18 @@ scheduler requests a packet only after its enqueue write has happened.
 Every SRAM is single-ported. The access schedule is as follows:
 
 * Reads follow grants at a fixed latency and always win.
-* A packet's write goes to all three memories of the tail buffer's pair in
-  the cycle after its word 1 is registered, or one cycle later if a read of
-  the same pair takes place in that cycle.
+* A packet's write goes to all three memories of the tail buffer's pair at
+  the edge given in Noosa-EXP ports and registers, Receive direction, or one
+  cycle later if a read of the same pair takes place in that cycle.
 * Reads come at most every second cycle (a source is never granted in two
   consecutive cycles), and packets arrive at most every second cycle, so one
   holding register suffices and writes never back up.
 
 The free list is a 512-bit bitmap in flops, one half per bank pair, with
 one prefetched spare buffer per pair. An enqueue takes the spare of pair 0,
-or that of pair 1 when pair 0 has none, in the cycle after its word 1 is
-registered, even when its write then waits for a read. A spare reloads at the
+or that of pair 1 when pair 0 has none, at the edge of its write (Noosa-EXP
+ports and registers, Receive direction), even when its write then waits for a
+read. A spare reloads at the
 edge that takes it, or at the first edge at which its pair has a free buffer,
 with the lowest-numbered free buffer of its pair. A buffer freed at an
 edge is in the bitmap after that edge, so the search of that cycle does not
@@ -563,7 +564,10 @@ they found, and what their writer had to decide, is given in Protocol models.
 The U rule above comes from a finding of the credit model.
 
 The slice also holds one configuration credit (tag 0x3FF). It is issued once
-``partner_up`` rises while ``up`` is high, again each time the response to
+``partner_up`` rises while ``up`` is high, or, while a configuration request
+of this link is outstanding (in the request register, being served, or its
+response waiting in the egress), once its response has been sent. It is
+issued again each time the response to
 the previous configuration packet has been sent, and again at once when a
 configuration packet is dropped as malformed. Each link therefore has at most
 one configuration packet in flight.
@@ -592,8 +596,9 @@ Scheduler
    ``avail[d]`` = 1 and fewer than 3 outstanding requests from this slice. It
    registers ``req_valid`` and ``req_dest`` at edge R and pushes the
    connection index into a FIFO of depth 3 for ``d``. It never requests in two
-   consecutive cycles. A packet whose enqueue write takes place at edge W is
-   counted at W+1. The pick is registered at W+2, using ``avail`` as it was one
+   consecutive cycles. A packet whose enqueue write takes place at edge W
+   (given in Noosa-EXP ports and registers, Receive direction) is counted at
+   W+1. The pick is registered at W+2, using ``avail`` as it was one
    cycle before, and the request follows at R = W+3 if ``avail[d]`` is still 1
    in that cycle. Otherwise the pick is dropped and a new one is made, so R is
    W+3 at the earliest.
