@@ -200,7 +200,18 @@ proc resolve {net} {
     if {[dict exists $new_source $net]} {
         lassign [dict get $new_source $net] kind name
         if {$kind eq "port"} {
-            return [[$block findBTerm $name] getNet]
+            # Take the port's input buffer, since no cell but a buffer may load a port
+            set port_net [[$block findBTerm $name] getNet]
+            foreach iterm [$port_net getITerms] {
+                set buffer [$iterm getInst]
+                if {![$iterm isInputSignal] || ![is_buffer [[$buffer getMaster] getName]]} continue
+                foreach output [$buffer getITerms] {
+                    if {[$output isOutputSignal]} {
+                        return [$output getNet]
+                    }
+                }
+            }
+            return $port_net
         }
         set at [string last / $name]
         set inst [dict get $::instance_by_name [string range $name 0 [expr {$at - 1}]]]
