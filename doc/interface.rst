@@ -477,11 +477,12 @@ Let E be the first edge at which the slice samples ``partner_up`` low (or
 * queued packets, egress packets, the pending configuration response and open
   connections survive.
 
-The ingress and the queue manager act on a registered copy of ``partner_up``
-and the egress on the port itself. One credit can therefore still be driven on
-``rx_credit`` in the cycle after E, and a word loaded at E-1 is driven in the
-cycle before E, while ``partner_up`` is already low. That word counts as sent,
-and a packet whose word 1 it is is not sent again.
+The ingress and the queue manager act on a registered copy of ``partner_up``,
+and the egress and the receive credit register on the port itself. No credit
+is driven on ``rx_credit`` in the cycle after E, however short the low time.
+A credit or a word loaded at E-1 is driven in the cycle before E, while
+``partner_up`` is already low. Such a word counts as sent, and a packet whose
+word 1 it is is not sent again.
 
 The partner must keep the following rules.
 
@@ -501,11 +502,13 @@ The partner must keep the following rules.
      - Handle them in the cycle order in which the slice drives them. The first
        credit of a newly opened tag follows its OK response.
    * - partner drives ``partner_up`` low
-     - Discard any credit or word that the slice drives while ``partner_up`` is
-       low, and drive no ``tx_credit`` while it is low. Every packet that the
-       slice has not taken whole (word 1 driven while ``partner_up`` was
-       high) is discarded by the slice, and its credit
-       is cancelled. Send such packets again, in order, with new credits.
+     - ``partner_up`` may be low for a single cycle. Discard any credit or
+       word that the slice drives while ``partner_up`` is low, and drive no
+       ``tx_credit`` while it is low. A credit that the slice drives while
+       ``partner_up`` is high counts as usual. Every packet that
+       the slice has not taken whole (word 1 driven while ``partner_up`` was
+       high) is discarded by the slice, and its credit is cancelled. Send
+       such packets again, in order, with new credits.
    * - partner comes out of its own reset
      - Read back every ``CONN`` register of the slice before opening or
        closing a tag. Treat an entry that is OPEN as an open tag of the

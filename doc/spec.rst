@@ -1074,3 +1074,26 @@ packet every second cycle, until a clear meets a count. Every counter is read
 back against the partner's exact count, so the run fails if an increment wins
 over a clear in any counter, or if a meeting falls one cycle away from where
 the notes place it.
+
+
+ECO 2: receive credits after a partner reset
+============================================
+
+Release 1.2 is release 1.1 with one change in every slice. The receive credit
+register loads a credit only at an edge that samples the ``partner_up`` port
+high, so no credit is driven in the cycle after E, however short the
+partner's reset (Noosa-EXP ports and registers, Status and reset rules). The
+rest of the queue manager still acts on the registered copy of
+``partner_up``. A credit that the register does not load at E is counted as
+issued for one cycle, and the count is cleared at E+1 with every other issued
+count.
+
+The change is made as ECO 1 was, on the routed release 1.1 slice. ``eco/eco2``
+holds the patches of the RTL and of the testbench, which ``make eco2-src``
+applies to a copy of the release 1.1 sources in ``build/eco2/src``. The ECO
+stage replaces the fan-in cone of the one changed register, ``u_qm.rx_credit``,
+which holds 252 cells in the patched synthesis, the most that the ECO may
+add. A new cell that takes a port is connected behind the port's input
+buffer. The slice's abstract equals the released one, and the top of release
+1.2 is the release 1.0 top with the ECO 2 slice's GDS merged in and its
+Liberty models at the three corners.

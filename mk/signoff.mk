@@ -5,19 +5,22 @@ SIGNOFF_THREADS ?= $(THREADS)
 # RELEASE=1 applies the release bars at both levels: nothing may be open
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
-# Each level of release 1.0 and of ECO 1 is built to GDS, then judged by the sign-off command;
-# the project's own checks of the release 1.1 layouts follow. Every step runs even when an
-# earlier one fails, and the summary names the failures.
+# Each level of release 1.0, of ECO 1 and of ECO 2 is built to GDS, then judged by the sign-off
+# command; the project's own checks of the release 1.2 layouts follow. Every step runs even when
+# an earlier one fails, and the summary names the failures.
 SIGNOFF_STEPS := \
   signoff-slice \
   signoff-top \
   signoff-slice-eco1 \
   signoff-top-eco1 \
   eco1-top-compare \
-  xcheck-eco1 \
-  scan-shift-eco1 \
+  signoff-slice-eco2 \
+  signoff-top-eco2 \
+  eco2-top-compare \
+  xcheck-eco2 \
+  scan-shift-eco2 \
   check-slice \
-  project-checks-eco1
+  project-checks-eco2
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
@@ -59,6 +62,31 @@ scan-shift-eco1: eco1-slice
 
 project-checks-eco1: eco1-slice eco1-views
 	$(MAKE) --no-print-directory project-checks $(ECO1_CHECK_VARS)
+
+# ECO 2 starts from the rebuilt release 1.1 slice and the release 1.0 top
+.PHONY: signoff-slice-eco2 signoff-top-eco2 xcheck-eco2 scan-shift-eco2 project-checks-eco2
+signoff-slice-eco2: eco2-slice eco2-synth pll-views
+	signoff run signoff/slice_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/slice_eco2
+
+signoff-top-eco2: eco2-top eco2-views $(BUILD)/top/6_final.gds pll-views
+	signoff run signoff/top_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_eco2
+
+# The project's checks of release 1.2: the ECO 2 slice in the released top, each in its own folder
+ECO2_CHECK_VARS := \
+  CHECK_SLICE_DEF=$(BUILD)/eco2/slice/7_route.def CHECK_SLICE_DB=$(BUILD)/eco2/slice/7_route.odb \
+  CHECK_SLICE_SPEF=$(BUILD)/eco2/slice/7_route.spef CHECK_SLICE_LEF=$(BUILD)/eco2/slice/noosa_slice.lef \
+  CHECK_TOP_SLICE_LEF=$(BUILD)/eco2/slice/noosa_slice.lef PROJECT_CHECKS=$(BUILD)/checks_eco2 \
+  SCAN_SLICE_LAYOUT=$(BUILD)/eco2/slice/7_route.odb SCAN_DIR=$(BUILD)/scan_eco2 \
+  XCHECK_RTL="$(patsubst rtl/%,$(BUILD)/eco2/src/rtl/%,$(sort $(wildcard rtl/*.sv)))" XCHECK_DIR=$(BUILD)/xcheck_eco2
+
+xcheck-eco2: eco2-src
+	$(MAKE) --no-print-directory xcheck $(ECO2_CHECK_VARS)
+
+scan-shift-eco2: eco2-slice
+	$(MAKE) --no-print-directory scan-shift $(ECO2_CHECK_VARS)
+
+project-checks-eco2: eco2-slice eco2-views
+	$(MAKE) --no-print-directory project-checks $(ECO2_CHECK_VARS)
 
 # Further draws of DRC windows at each level, each in its own folder; DRC_LEVELS="slice_eco1
 # top_eco1" draws those of release 1.1
