@@ -798,3 +798,48 @@ make targets and its run records. The findings below are settled in release
        release 1.0 constraints and on the planted copy. Sign-off timing,
        crossings and sdc pass (PARTIAL, 9 checks), with setup +30.4 ps and
        hold +7.6 ps.
+
+
+Partner reset of one cycle
+==========================
+
+Release 1.1 loaded a receive credit at the edge E that first samples
+``partner_up`` low, since the credit register acted on the registered copy of
+``partner_up``. No document gives ``partner_up`` a minimum low time, and after
+a low time of one cycle ``partner_up`` is high again in the cycle after E, so
+the partner kept that credit while the slice had cancelled it. Release 1.2
+settles it with ECO 2 (specification, ECO 2: receive credits after a partner
+reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - ``partner_up`` low for one cycle with a connection credit due in the
+       cycle after E: the last packet sent on the held credits was dropped
+       and ``UNKNOWN`` read 1. With the configuration credit due then, the
+       partner held two configuration credits.
+     - major
+     - The credit register loads only at an edge that samples the
+       ``partner_up`` port high. The ingress's word count and acceptance,
+       which also act on the registered copy, take exactly the words driven
+       while ``partner_up`` is high, and were left as they are.
+     - ``partner`` at both ECO 2 levels, with resets of one cycle also drawn
+       in ``churn``, ``partner`` and ``pool``, and the planted fault
+       ``unmended_credit`` (run 024-release-1.2).
+
+The cases have these limits:
+
+* No credit is driven in cycle E on the mended design, so there the
+  placement is shown by the partner model's conditions alone. The same cases
+  show the credit in cycle E on the release 1.1 register (the planted fault).
+* The case with word 0 in cycle E sends that word while the partner holds no
+  credit, since none can be held then, and sends word 1 on the first new
+  credit. It shows that the ingress frames the packet from that word. The
+  documents do not say whether a credit must be held at word 0.

@@ -36,6 +36,27 @@ changed, and the timing models, netlists and parasitics of both levels, which
 build/eco1/slice VIEW_TOP_GDS=build/eco1/top/6_final.gds``.
 
 
+Release 1.2
+===========
+
+Release 1.2 changes one register of every slice and nothing at the block's
+boundary. The receive credit register loads no credit at an edge that
+samples ``link<n>_partner_up`` low, so no credit is driven in the cycle after
+E, however short the partner's reset. With releases 1.0 and 1.1 a partner
+reset of one cycle can leave the partner a credit that the slice has
+cancelled, so hold ``link<n>_partner_up`` low for at least two cycles with
+them. The rule and the partner's duties are given in Noosa-EXP ports and
+registers, Link protocol.
+
+The change was made as an ECO on the routed release 1.1 slice (specification,
+ECO 2: receive credits after a partner reset), so the outline, pins, pin
+order, obstructions and supplies are those of release 1.0, and the top's own
+cells and wires are unchanged. What you take again is the GDS and the timing
+models, netlists and parasitics of both levels, which ``make views`` writes
+from the release 1.2 layouts with ``VIEW_SLICE_BUILD=build/eco2/slice
+VIEW_TOP_GDS=build/eco2/top/6_final.gds``.
+
+
 Hand-off views
 ==============
 

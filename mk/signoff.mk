@@ -120,21 +120,23 @@ drc-windows-fault:
 	@grep 'window layouts for' $(BUILD)/signoff/windows_fault/check.log
 	@echo "drc-windows-fault: the coverage count failed on a missing window, as it must"
 
-# Every DRC window in which the ECO changed a cell, a wire or a shape of the slice must be among
-# those that the sign-off run and the further draws of slice_eco1 ran (scripts/eco_windows.py);
-# eco-windows-top carries the same windows into the eight slices of the 1.1 top's GDS and sets
-# them against the draws of top_eco1
-ECO_WINDOWS_START = $(BUILD)/slice/7_route.def
-ECO_WINDOWS_FINAL = $(BUILD)/eco1/slice/7_route.def
-ECO_WINDOWS_ARGS = $(ECO_WINDOWS_START) $(ECO_WINDOWS_FINAL) $(BUILD)/signoff --level slice_eco1 \
-  --gds $(BUILD)/slice/noosa_slice.gds $(BUILD)/eco1/slice/noosa_slice.gds
+# Every DRC window in which an ECO changed a cell, a wire or a shape of the slice must be among
+# those that the sign-off run and the further draws of its slice level ran (scripts/eco_windows.py);
+# eco-windows-top carries the same windows into the eight slices of the ECO top's GDS and sets
+# them against the draws of its top level. ECO selects ECO 1 (slice_eco1, top_eco1) or ECO 2.
+ECO ?= 1
+ECO_WINDOWS_START = $(if $(filter 2,$(ECO)),$(BUILD)/eco1/slice,$(BUILD)/slice)
+ECO_WINDOWS_FINAL = $(BUILD)/eco$(ECO)/slice
+ECO_WINDOWS_ARGS = $(ECO_WINDOWS_START)/7_route.def $(ECO_WINDOWS_FINAL)/7_route.def $(BUILD)/signoff \
+  --level slice_eco$(ECO) --gds $(ECO_WINDOWS_START)/noosa_slice.gds $(ECO_WINDOWS_FINAL)/noosa_slice.gds
 
 .PHONY: eco-windows eco-windows-top eco-windows-fault
 eco-windows:
 	python3 scripts/eco_windows.py $(ECO_WINDOWS_ARGS)
 
 eco-windows-top:
-	python3 scripts/eco_windows.py $(ECO_WINDOWS_ARGS) --top-gds $(BUILD)/eco1/top/6_final.gds --top-level top_eco1
+	python3 scripts/eco_windows.py $(ECO_WINDOWS_ARGS) --top-gds $(BUILD)/eco$(ECO)/top/6_final.gds \
+	  --top-level top_eco$(ECO)
 
 # A copy of the ECO DEF whose first signal net gains a wire along the die's bottom row and one
 # up its left column, where the draws seldom fall: the check must name a changed window that
@@ -142,8 +144,8 @@ eco-windows-top:
 eco-windows-fault:
 	@mkdir -p $(BUILD)/signoff/eco_windows_fault
 	@sed '/^NETS /,/+ ROUTED /s/+ ROUTED /+ ROUTED M4 ( 0 500 ) ( 100000000 * )\n      NEW M5 ( 500 0 ) ( * 100000000 )\n      NEW /' \
-	  $(ECO_WINDOWS_FINAL) > $(BUILD)/signoff/eco_windows_fault/7_route.def
-	@! python3 scripts/eco_windows.py $(ECO_WINDOWS_START) $(BUILD)/signoff/eco_windows_fault/7_route.def \
-	  $(BUILD)/signoff --level slice_eco1 > $(BUILD)/signoff/eco_windows_fault/check.log
+	  $(ECO_WINDOWS_FINAL)/7_route.def > $(BUILD)/signoff/eco_windows_fault/7_route.def
+	@! python3 scripts/eco_windows.py $(ECO_WINDOWS_START)/7_route.def $(BUILD)/signoff/eco_windows_fault/7_route.def \
+	  $(BUILD)/signoff --level slice_eco$(ECO) > $(BUILD)/signoff/eco_windows_fault/check.log
 	@grep 'was changed and not drawn' $(BUILD)/signoff/eco_windows_fault/check.log | head -3
 	@echo "eco-windows-fault: the check failed on a planted wire in windows that were not drawn, as it must"
