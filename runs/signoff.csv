@@ -33,6 +33,23 @@ slice_eco1,setup_slack_ns,0.017504
 slice_eco1,synth_cells,22211
 slice_eco1,timed_endpoints,24454
 slice_eco1,wire_length_um,192516
+slice_eco2,bench_latency_cycles,16
+slice_eco2,bench_packets_per_kcycle,500
+slice_eco2,bench_window_end_ns,7180
+slice_eco2,bench_window_start_ns,2736
+slice_eco2,cell_area_um2,4208.52
+slice_eco2,core_area_um2,15642.3
+slice_eco2,die_area_um2,16188
+slice_eco2,excepted_endpoints,12
+slice_eco2,exceptions,6
+slice_eco2,hold_slack_ns,0.004357
+slice_eco2,max_delays_ns,10.241
+slice_eco2,period_ns,1.111
+slice_eco2,power_mw,34.1352
+slice_eco2,setup_slack_ns,0.020852
+slice_eco2,synth_cells,22200
+slice_eco2,timed_endpoints,24454
+slice_eco2,wire_length_um,195061
 top,bench_latency_cycles,16
 top,bench_packets_per_kcycle,500
 top,bench_window_end_ns,7299
@@ -67,3 +84,20 @@ top_eco1,setup_slack_ns,0.030631
 top_eco1,synth_cells,10254
 top_eco1,timed_endpoints,11904
 top_eco1,wire_length_um,382188
+top_eco2,bench_latency_cycles,16
+top_eco2,bench_packets_per_kcycle,500
+top_eco2,bench_window_end_ns,7299
+top_eco2,bench_window_start_ns,2855
+top_eco2,cell_area_um2,2608.29
+top_eco2,core_area_um2,175528
+top_eco2,die_area_um2,177432
+top_eco2,excepted_endpoints,170
+top_eco2,exceptions,24
+top_eco2,hold_slack_ns,0.007389
+top_eco2,max_delays_ns,1.111
+top_eco2,period_ns,10
+top_eco2,power_mw,288.546
+top_eco2,setup_slack_ns,0.02911
+top_eco2,synth_cells,10254
+top_eco2,timed_endpoints,11904
+top_eco2,wire_length_um,382188
