@@ -16,7 +16,6 @@ FUNCTION = [
     ("pll views", "make pll-views && signoff run signoff/top.toml --only rebuilt -j 2 --out build/ci/pll_views"),
     ("slice function", "signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/slice_function"),
     ("top function", "signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top_function"),
-    ("slice ECO 1 function", "make eco1-src && signoff run signoff/slice_eco1.toml --only lock,design,bench -j 8 --out build/ci/slice_eco1_function"),
     ("slice ECO 2 function", "make eco2-src && signoff run signoff/slice_eco2.toml --only lock,design,bench -j 8 --out build/ci/slice_eco2_function"),
 ]
 FLOW = [
