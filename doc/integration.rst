@@ -97,7 +97,17 @@ top has setup +14.6 ps (func, slow) and hold +6.2 ps (func, fast). The
 sign-off command passed the ECO slice with the release bars, and passed
 every check of the 1.1 top but its frozen check and the goals on its
 figures, which it cannot run on a top whose layout equals the released one;
-the comparison of the two tops stands in (README, Release 1.1).
+the comparison of the two tops stands in (README, Release 1.1). The views of
+release 1.2 come from ``make views VIEW_SLICE_BUILD=build/eco2/slice
+VIEW_TOP_GDS=build/eco2/top/6_final.gds``, written to ``build/eco2/views/``.
+In run 024-release-1.2, from a clean checkout of commit 5d4d7b3, every view
+of the ECO 2 slice and the 1.2 top was written and read back, and each of the
+seven planted faults was caught. The 1.2 top's link ports have +274.2 ps in
+and +228.2 ps out against the 445 ps budgets (slow model), and the flat
+timing of the ECO 2 slice in the released top has setup +12.3 ps (func,
+slow) and hold +6.2 ps (func, fast). The sign-off command passed the ECO 2
+slice with the release bars, and every check of the 1.2 top but its frozen
+check and the goals on its figures (README, Release 1.2).
 
 .. list-table::
    :header-rows: 1

@@ -348,3 +348,19 @@ ideal clocks. Area is that of the cells, taps and memories.
      - not rerun
      - 0 (35 draws, at least 1,747 of 1,798 windows)
      - unchanged
+   * - 024-release-1.2 (slice_eco2)
+     - release 1.2 at 5d4d7b3: ECO 2 on the release 1.1 slice (175 cells added, 1 removed, 0 moved); make signoff RELEASE=1 from a clean checkout (slice, top, slice_eco1, slice_eco2 SIGNOFF PASS with --release; slice_eco2 faults 5 of 5); views; 29 further slice_eco2 DRC draws, make eco-windows ECO=2 FAIL: 42 of the 45 changed slice windows drawn, 3 not
+     - +20.9 (slice_eco2)
+     - 0
+     - +4.4
+     - 0
+     - 0 (30 draws, at least 127 of 182 windows)
+     - unchanged
+   * - 024-release-1.2 (top_eco2)
+     - top_eco1 and top_eco2 SIGNOFF FAIL on their tool rows (frozen, goals) alone, every other check passed; project checks on the 1.2 layouts passed
+     - +29.1 (top_eco2); +12.3 (flat, slow)
+     - 0
+     - +7.4
+     - 0
+     - 0 (sign-off draw, 360 of 1,798 windows)
+     - unchanged

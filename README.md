@@ -24,7 +24,7 @@ project's own checks passes, in run 012-release-1.0: `make signoff
 RELEASE=1` on a clean checkout, which built both levels from synthesis to
 GDS, then `make views` and two further DRC draws at each level (the record
 gives the checkout's one move, before the project's checks, to the release
-commit). The signoff/pending list is
+commit). The signoff/pending list was then
 empty. Every figure below names the run that made it; runs/runs.rst holds
 the table of runs.
 
@@ -64,6 +64,25 @@ window in which the ECO changed the slice has been drawn and is clean
 hold a slice change have been drawn and are clean, and 2 have not (`make
 eco-windows-top` fails, a listed miss).
 
+Release 1.2 is ECO 2 on the release 1.1 layouts: the receive credit register
+loads no credit at an edge that samples `partner_up` low, so no credit is
+driven in the cycle after E however short the partner's reset (specification,
+ECO 2: receive credits after a partner reset). Its patches stand in
+`eco/eco2/`, applied to a copy of the release 1.1 sources, and its sign-off
+configurations are signoff/slice_eco2.toml and signoff/top_eco2.toml.
+Release 1.2 is not wholly signed off. Its release run, from a clean checkout
+of commit 5d4d7b3, run 024-release-1.2, gave SIGNOFF PASS with `--release` at `slice`, `top`,
+`slice_eco1` and `slice_eco2`, and SIGNOFF FAIL at `top_eco1` and `top_eco2`
+on their tool rows alone (every other check of both tops passed), and every
+project check passed on the 1.2 layouts. `top_eco2` stands
+as `top_eco1` does: its frozen check and the goals on its figures cannot
+run on a top whose DEF equals the released one, and `make eco2-top-compare`
+stands in. The project's own checks of `make signoff` now run on the release
+1.2 layouts. Those of the release 1.1 layouts (`make xcheck-eco1
+scan-shift-eco1 project-checks-eco1`) stay in the tree but are no longer part
+of `make signoff`. They last ran in run 020-release-1.1-counter-clears, at
+commit b764f9c.
+
 Known weaknesses are listed in doc/design_review.rst. The surviving mutants
 of both levels' draws are named there with the tests that aim at them.
 
@@ -75,44 +94,44 @@ specification.
 
 ## Targets and results
 
-Runs: `slice`, `top`, `slice_eco1` and `top_eco1` are the whole sign-off
-runs of record 020-release-1.1-counter-clears; `checks` are the project's own
-checks of `make signoff` in the same record, on the release 1.1 layouts (the
-ECO slice in the released top), and `views` its `make views` of release 1.1.
-`draws` are the further DRC draws of records 012-release-1.0 (slice, top),
-019-release-1.1 (top_eco1) and 020-release-1.1-counter-clears (slice_eco1,
-top_eco1; the same layouts as in run 019). Where a figure
-is the same at a level of 1.0 and its ECO level, one is given.
+Runs: `slice`, `top`, `slice_eco1`, `top_eco1`, `slice_eco2` and `top_eco2`
+are the whole sign-off runs of record 024-release-1.2; `checks` are the
+project's own checks of `make signoff` in the same record, on the release 1.2
+layouts (the ECO 2 slice in the released top), and `views` its `make views`
+of release 1.2. `draws` are the further DRC draws of records 012-release-1.0
+(slice, top), 019-release-1.1 to 023-top-drc-draws (slice_eco1, top_eco1) and
+024-release-1.2 (slice_eco2). Where a figure is the same at a level of 1.0
+and its ECO levels, one is given.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup 35 ps and hold 10 ps of uncertainty | slice: setup +20.9 ps, hold +4.3 ps; top: setup +30.4 ps, hold +7.6 ps; slice_eco1: setup +17.5 ps, hold +4.3 ps; top_eco1: setup +30.6 ps, hold +7.4 ps; both modes at slow, typical and fast | slice, top, slice_eco1, top_eco1 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup 35 ps and hold 10 ps of uncertainty | slice: setup +20.9 ps, hold +4.3 ps; top: setup +30.4 ps, hold +7.6 ps; slice_eco1: setup +17.5 ps, hold +4.3 ps; top_eco1: setup +30.6 ps, hold +7.4 ps; slice_eco2: setup +20.9 ps, hold +4.4 ps; top_eco2: setup +29.1 ps, hold +7.4 ps; both modes at slow, typical and fast | all six levels |
 | modes | func and scan shift with the PLL bypassed | both timed at three corners at each level | slice, top |
 | link port budgets | 445 ps in and out | held by the top's constraints (check sdc passes) | top |
 | scan pin budgets | 50% of their period | held by the top's constraints (check sdc passes) | top |
 | throughput per slice and direction | at least 500 packets per 1,000 cycles | 500, least over slices and directions | slice, top (bench `workload`) |
 | request to grant, payload read to egress | 4 and 7 cycles | asserted in every bench run at RTL and gate level (3 and 5 cycles by the pipeline); a slowed allocator and a late crossbar planted as faults are caught | top (bench, gatesim, faults) |
-| slice utilization | 50% | 49.6% (sign-off and the project's count) | slice, slice_eco1, checks |
+| slice utilization | 50% | 49.6% (slice, slice_eco1), 49.7% (slice_eco2) by sign-off | slice, slice_eco1, slice_eco2 |
 | channels between slices | at most 12 um | 8.48 and 8.91 um | checks |
 | insertion delay, PLL output to every flop and SRAM | at most 595 ps | 533.5 ps at the latest of 48,387 clock pins (flat timing, slow, late) | checks |
-| forwarded link clocks' phase | reported | +62.0 to +73.7 ps after the mean register arrival (slow), +37.5 to +45.3 ps (fast) | checks |
-| SLVT share | at most 32% of cells | 10.0% of a slice, 4.2% of the top, 9.4% overall | checks |
-| static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.32% (VDD) and 0.34% (VSS); top 1.84% (VDD) and 1.75% (VSS), the same at the ECO levels | slice, top, slice_eco1, top_eco1 |
-| static IR drop, VDDPLL | 2% | 0.89% (sign-off); 0.51% (3.2 mV at 3 mA, the project's analysis) | top, top_eco1, checks |
+| forwarded link clocks' phase | reported | +61.9 to +73.7 ps after the mean register arrival (slow), +37.5 to +45.3 ps (fast) | checks |
+| SLVT share | at most 32% of cells | 10.2% of a slice, 4.2% of the top, 9.6% overall | checks |
+| static IR drop, VDD and VSS | 1.0% in a slice, 2.0% at the top | slice 0.32% (VDD) and 0.34% (VSS); top 1.84% (VDD) and 1.75% (VSS), the same at the ECO levels | all six levels |
+| static IR drop, VDDPLL | 2% | 0.89% (sign-off); 0.51% (3.2 mV at 3 mA, the project's analysis) | top, top_eco1, top_eco2, checks |
 | PLL keep-out | no cell, no signal wire below M6 but its pins, no core strap over PLL and halo | 0, 0, 0 | checks |
 | free M6 tracks over a slice for the top | at least a third | 34.9% | checks |
-| slice size | about 24,000 cells planned at 16 connections (at most 72,000 synthesized) | 22,206 synthesized at 32 connections; 22,211 with the ECO patch | slice, slice_eco1 |
+| slice size | about 24,000 cells planned at 16 connections (at most 72,000 synthesized) | 22,206 synthesized at 32 connections; 22,211 with ECO 1, 22,200 with ECO 2 (sign-off's count) | slice, slice_eco1, slice_eco2 |
 | core size | about 210,000 placed cells planned (8 x 24,000 + 16,000) | 246,945 placed: 27,734 in each slice and 25,073 at the top (taps, fill, 48 SRAMs and the PLL apart); 187,902 synthesized | checks (scripts/count_cells.py on the release layouts) |
-| outline | slice at most 16,200 um2, top at most 177,500 um2 (goals) | 16,188 and 177,432 um2, unchanged by the ECO | slice, top, slice_eco1, top_eco1 |
-| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all four levels); two more draws at each level: 0, at least 81 (slice) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three; four more at each ECO level in run 020: 0, at least 94 (slice_eco1) of 182 and 1,000 (top_eco1) of 1,798 by the five; in run 021, 30 more of slice_eco1 and 8 more of top_eco1: 0, at least 132 of 182 by 35 and 1,491 of 1,798 by 13; in run 022, 11 more of top_eco1: 0, at least 1,704 of 1,798 by 24; in run 023, 11 more of top_eco1: 0, at least 1,747 of 1,798 by 35; every one of the 27 slice windows that the ECO changed drawn, and 206 of the 208 top windows that hold a slice change | slice, top, slice_eco1, top_eco1, draws, eco-windows |
-| coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1%; the same at the ECO levels | slice, top, slice_eco1, top_eco1 |
-| mutants caught | 85% of all, 70% in control logic | slice and slice_eco1 26 of 30 and 20 of 20; top and top_eco1 28 of 30 and 20 of 20 | slice, top, slice_eco1, top_eco1 |
-| planted faults | each caught | slice 7 of 7, top 8 of 8 (queue manager assertions, R8 latency, soft reset quiesce, configuration credit, partner reset); slice_eco1 4 of 4 (the wrapping 1.0 counter, an increment winning over a clear in every counter, in `TX` alone, and in `BAD` or `UNKNOWN` below 0xFFFF) | slice, top, slice_eco1 |
-| bench time | twelve runs under 40 s together | slice 15.1 s, top 15.0 s, slice_eco1 27.4 s, top_eco1 22.1 s (`rtl_simulation_s`) | slice, top, slice_eco1, top_eco1 |
-| flat timing across both levels | no negative slack | func: setup +14.6 ps (slow), hold +6.2 ps (fast); shift: setup +765.3 ps, hold +6.6 ps (fast) | checks |
+| outline | slice at most 16,200 um2, top at most 177,500 um2 (goals) | 16,188 and 177,432 um2, unchanged by both ECOs | all six levels |
+| DRC | no class of error beyond a stock block's | 0 in each draw (sign-off: slice 37 of 182 windows, top 360 of 1,798, at all six levels); two more draws at each level: 0, at least 81 (slice) of 182 and 721 (top, top_eco1) of 1,798 windows covered by the three; four more at each ECO level in run 020: 0, at least 94 (slice_eco1) of 182 and 1,000 (top_eco1) of 1,798 by the five; in run 021, 30 more of slice_eco1 and 8 more of top_eco1: 0, at least 132 of 182 by 35 and 1,491 of 1,798 by 13; in run 022, 11 more of top_eco1: 0, at least 1,704 of 1,798 by 24; in run 023, 11 more of top_eco1: 0, at least 1,747 of 1,798 by 35; every one of the 27 slice windows that ECO 1 changed drawn, and 206 of the 208 top windows that hold a slice change; slice_eco2 and top_eco2 0 in the sign-off draw, and in 29 more of slice_eco2 in run 024: 0, at least 127 of 182 by 30, 42 of the 45 slice windows that ECO 2 changed | all six levels, draws, eco-windows |
+| coverage of lines and branches | 90% | slice 100% and 100%; top 99.8% and 98.1%; the same at the ECO levels | all six levels |
+| mutants caught | 85% of all, 70% in control logic | each slice level 26 of 30 and 20 of 20; each top level 28 of 30 and 20 of 20 | all six levels |
+| planted faults | each caught | slice 7 of 7, top 8 of 8 (queue manager assertions, R8 latency, soft reset quiesce, configuration credit, partner reset); slice_eco1 4 of 4 (the wrapping 1.0 counter, an increment winning over a clear in every counter, in `TX` alone, and in `BAD` or `UNKNOWN` below 0xFFFF); slice_eco2 5 of 5 (the release 1.1 credit register, and the four of ECO 1 on the 1.2 sources); top_eco2 1 of 1 (the 1.1 credit register) | slice, top, slice_eco1, slice_eco2, top_eco2 |
+| bench time | twelve runs under 40 s together | slice 18.1 s, top 18.1 s, slice_eco1 23.4 s, top_eco1 31.3 s, slice_eco2 24.5 s, top_eco2 22.3 s (`rtl_simulation_s`, with other jobs on the machine) | all six levels |
+| flat timing across both levels | no negative slack | func: setup +12.3 ps (slow), hold +6.2 ps (fast); shift: setup +765.3 ps, hold +6.5 ps (fast) | checks |
 | scan shift through every chain | 18 chains intact with lock toggling | passed on the routed layouts, 18 chains | checks |
 | four-state reset | no control output unknown after reset | passed, 913 samples | checks |
-| hand-off views | built and read back at both levels | GDS, LEF, Liberty at three corners, netlists with supply pins, SPEF at three corners and SDC per mode at each level of 1.1, all read back, each read-back failing on its planted fault; top link ports +273.7 ps in and +228.2 ps out against 445 ps (slow model) | views |
+| hand-off views | built and read back at both levels | GDS, LEF, Liberty at three corners, netlists with supply pins, SPEF at three corners and SDC per mode at each level of 1.2, all read back, each read-back failing on its planted fault; top link ports +274.2 ps in and +228.2 ps out against 445 ps (slow model) | views |
 
 ## Release 1.0
 
@@ -198,6 +217,52 @@ serves another link, since the specification leaves the order of requests
 free (Noosa-EXP ports and registers, Configuration access) and the bench
 cannot place the meeting.
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with ECO 2: in every slice the receive credit
+register loads no credit at an edge that samples `partner_up` low, so no
+credit is driven in the cycle after E however short the partner's reset
+(Noosa-EXP ports and registers, Link protocol, Status and reset rules). The
+ECO is a scripted stage on the routed release 1.1 slice: 175 cells added
+(at most 252, the patched cone), 1 removed, 0 resized, 0 released cells
+moved, 422 nets routed again, the slice's abstract unchanged; the 1.2 top is
+the 1.0 top with the ECO 2 slice's GDS and Liberty, its DEF equal to the
+released one. The bench patch makes the link partner keep every credit driven
+while its `partner_up` is high and places resets of one cycle in the
+`partner`, `churn` and `pool` runs. Run 024-release-1.2 is the release run,
+from a clean checkout of commit 5d4d7b3:
+
+| item | verdict |
+|---|---|
+| sign-off, slice, top, slice_eco1, `--release` | SIGNOFF PASS, 31, 32 and 32 checks, with the figures of run 020 |
+| sign-off, top_eco1, `--release` | SIGNOFF FAIL: 30 checks passed; frozen and goals failed on their tool rows |
+| sign-off, slice_eco2, `--release` | SIGNOFF PASS, 32 checks; frozen figures: 0 cells moved, 175 added (at most 252), 0 resized; planted faults 5 of 5 |
+| sign-off, top_eco2, `--release` | SIGNOFF FAIL: 31 checks passed, planted fault 1 of 1; frozen and goals failed on their tool rows (signoff/pending) |
+| comparison of each ECO top with the one before (`make eco1-top-compare`, `make eco2-top-compare`) | DEF equal to the released one; in the GDS only the slice's structures differ |
+| project checks on the 1.2 layouts | every check passed (flat timing, insertion delay, Vt mix, keep-out and VDDPLL, M6 band, scan shift through 18 chains, four-state reset) |
+| release 1.0 and 1.1 rebuilt | slice, top and ECO 1 slice DEF equal those of run 020 (checksums) |
+| hand-off views of 1.2 (`make views`) | every view of both levels built and read back; each read-back failed on its planted fault |
+| further DRC draws of the ECO 2 slice | 0 markers beyond a stock block's in 29 more draws (seeds 2 to 19 and 26 to 36); at least 127 of 182 slice windows by 30 draws; `make eco-windows ECO=2` FAIL: 42 of the 45 slice windows that ECO 2 changed drawn, 3 not, (2, 5), (8, 11) and (8, 12) |
+| pending items | `top_eco1:frozen`, `top_eco2:frozen` and the four goals on the figures of each, tool rows |
+
+What is not signed off: `top_eco1` and `top_eco2`, for the same reason. The
+sign-off command refuses a frozen start whose layout equals the final one,
+and each ECO top keeps the released top's layout by design, so neither top's
+frozen check nor its goals can run; `make eco1-top-compare` and `make
+eco2-top-compare` stand in and pass. The command was tried again alone for
+`top_eco1` at 22:13 UTC and for `top_eco2` at 22:53 UTC on 2026-12-23, and
+refused both.
+
+What was not checked: DRC outside the drawn windows, among them 3 slice windows that ECO 2 changed, (2, 5), (8, 11) and (8, 12), a listed miss;
+no further DRC draw of the 1.2 top was made, so the top windows that hold an
+ECO 2 change of a slice were not set against any draw but the sign-off run's
+(`make eco-windows-top ECO=2` was not run); the memories and the PLL beyond
+their LEF pins; devices in LVS; any path or supply figure through a memory
+or the PLL beyond their views; the case of word 0 driven in cycle E uses no
+credit, since none can be held then, so it shows the ingress's framing and
+not a packet a partner may send (doc/design_review.rst, Partner reset of one
+cycle).
+
 ## Using the repository
 
 You need the machine's installed tools: the `signoff` command (the project's
@@ -211,17 +276,18 @@ checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing, the test command of `.ci/run`; ends with `N passed, N failed` |
-| `make signoff` | both levels of release 1.0 to GDS and the ECO 1 stage on them, the sign-off command on slice, top, slice_eco1 and top_eco1, the comparison of the 1.1 top with the released one, then the project's own checks on the release 1.1 layouts; `RELEASE=1` applies the release bars |
-| `make drc-draws` | two further draws of DRC windows at each level, and the windows that all draws cover; `DRC_LEVELS="slice_eco1 top_eco1"` draws those of release 1.1, `DRC_SEEDS` names the seeds |
-| `make eco-windows` | checks that every DRC window in which the ECO changed a cell, wire or shape of the slice was drawn by slice_eco1's draws; `make eco-windows-top` carries those windows into the 1.1 top's eight slices against top_eco1's draws; `make eco-windows-fault` plants a wire that the check must fail on |
+| `make signoff` | both levels of release 1.0 to GDS and the ECO 1 and ECO 2 stages on them, the sign-off command on slice, top, slice_eco1, top_eco1, slice_eco2 and top_eco2, the comparison of each ECO top with the one before, then the project's own checks on the release 1.2 layouts; `RELEASE=1` applies the release bars |
+| `make drc-draws` | two further draws of DRC windows at each level, and the windows that all draws cover; `DRC_LEVELS="slice_eco2 top_eco2"` draws those of release 1.2, `DRC_SEEDS` names the seeds |
+| `make eco-windows` | checks that every DRC window in which ECO 1 changed a cell, wire or shape of the slice was drawn by slice_eco1's draws; `make eco-windows-top` carries those windows into the 1.1 top's eight slices against top_eco1's draws; `make eco-windows-fault` plants a wire that the check must fail on; `ECO=2` does the same for ECO 2 with slice_eco2 and top_eco2 |
 | `make pll-views` | the PLL's views rebuilt from their generator, which sign-off compares with the committed ones |
 | `make gds-slice views-slice gds-top` | the slice's flow, its views for the top, and the top's flow |
-| `make views` | the hand-off views of both levels under `build/views/`, from the routed databases, each read back (integration notes, Hand-off views); `VIEW_SLICE_BUILD=build/eco1/slice VIEW_TOP_GDS=build/eco1/top/6_final.gds` writes those of release 1.1 |
+| `make views` | the hand-off views of both levels under `build/views/`, from the routed databases, each read back (integration notes, Hand-off views); `VIEW_SLICE_BUILD=build/eco2/slice VIEW_TOP_GDS=build/eco2/top/6_final.gds` writes those of release 1.2 (`eco1` for release 1.1) |
 | `make views-check-fault` | a planted fault in each kind of view, which its read-back must catch |
 | `make model` | the two protocol models (outside CI) |
 | `make xcheck`, `make scan-shift`, `make project-checks` | the four-state reset simulation, the scan shift through all 18 chains, and the layout checks that sign-off does not make |
 | `make eco1-src`, `make eco1-slice eco1-views eco1-top` | ECO 1: the patched copy of the sources in `build/eco1/src`, then the ECO stage on the routed release slice, its views, and the release 1.1 top with the ECO slice merged in |
-| `make eco1-top-compare` | the release 1.1 top's DEF against the released one, and its GDS structure by structure: only the slice's structures may differ |
+| `make eco2-src`, `make eco2-slice eco2-views eco2-top` | ECO 2: the copy of the release 1.1 sources with ECO 2's patches in `build/eco2/src`, then the ECO stage on the routed release 1.1 slice, its views, and the release 1.2 top |
+| `make eco1-top-compare`, `make eco2-top-compare` | the release 1.1 top's DEF against the released one, and its GDS structure by structure against the released top's (1.2: against the 1.1 top's): only the slice's structures may differ |
 | `make sdc-check`, `make sdc-check-fault` | each level's constraints read on its synthesized netlist in every mode, failing on an exception that names a pin at which no path can start; the fault target plants one from `LOCK` |
 
 Each stage of the flow writes its own database under `build/` and is redone
@@ -240,11 +306,14 @@ top-11-lock-exceptions).
 |---|---|
 | rtl/ | the RTL, one module per file |
 | tb/ | the self-checking testbench |
+| eco/ | the patches of ECO 1 (eco/*.patch) and of ECO 2 (eco/eco2/), each applied to a copy of the sources under `build/` |
 | model/ | the Python reference model and the two protocol models |
 | constraints/ | the constraints of each level, both modes in one file |
 | flow/ | the layout scripts, one per stage, and the checks that read layouts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | the sign-off configurations, the locked limits and the pending list |
+| designs/ | the design descriptions that the sign-off configurations name |
+| mk/ | the make includes of each flow, check and ECO |
 | views/ | the PLL's LEF, Liberty, port stub and behavioural model, with their generator |
 | scripts/ | the project's own checks and the CI driver |
 | tests/ | inputs of the project's own checks and their planted faults (cases/) |
